@@ -165,30 +165,30 @@ Registers
 
 All registers live in the clk domain and are reset by ``rst_n``.
 
-======  ============  ======  ==========  =============================================
-offset  name          access  reset       fields
-======  ============  ======  ==========  =============================================
-0x00    ID            RO      0x4D55_4201 block identifier
-0x04    CMD           WO      0           bit 0 FLUSH: write 1 to start a flush
-0x08    STATUS        RO      0           bit 0 FLUSH_BUSY, bit 1 PARITY_ERR, bit 2
-                                          AXI_ERR, bit 3 IDLE (no record held, no page
-                                          dirty, no burst open)
-0x0C    IRQ_STATUS    RW1C    0           bit 0 PARITY, bit 1 AXI (not cleared by a
-                                          write), bit 2 FLUSH_DONE
-0x10    MAP_BASE_LO   RW      0           bits 31:12 of MAP_BASE; bits 11:0 read 0
-0x14    MAP_BASE_HI   RW      0           bits 7:0 are MAP_BASE[39:32]
-0x18    TIMEOUT       RW      0x0400      bits 15:0 idle timeout in clk cycles, 0 off
-0x1C    PERR_DATA_LO  RO      0           bad record, bits 31:0
-0x20    PERR_DATA_HI  RO      0           bad record, bits 63:32
-0x24    PERR_INDEX    RO      0           records kept before the bad one
-0x28    AXI_ERR_INFO  RO      0           bits 17:0 segment, 19:18 response, bit 20 1
-                                          for a write-back, 0 for a fetch
-0x2C    UPDATES       RO      0           records kept
-0x30    BATCHES       RO      0           batches closed, every partition
-0x34    HITS          RO      0           page grants that needed no fetch
-0x38    MISSES        RO      0           fetches issued (AR transfers)
-0x3C    WRITEBACKS    RO      0           write-backs issued (AW transfers)
-======  ============  ======  ==========  =============================================
+======  ============  ======  ===========  =============================================
+offset  name          access  reset        fields
+======  ============  ======  ===========  =============================================
+0x00    ID            RO      0x4D55_420 1 block identifier
+0x04    CMD           WO      0            bit 0 FLUSH: write 1 to start a flush
+0x08    STATUS        RO      0            bit 0 FLUSH_BUSY, bit 1 PARITY_ERR, bit 2
+                                           AXI_ERR, bit 3 IDLE (no record held, no page
+                                           dirty, no burst open)
+0x0C    IRQ_STATUS    RW1C    0            bit 0 PARITY, bit 1 AXI (not cleared by a
+                                           write), bit 2 FLUSH_DONE
+0x10    MAP_BASE_LO   RW      0            bits 31:12 of MAP_BASE; bits 11:0 read 0
+0x14    MAP_BASE_HI   RW      0            bits 7:0 are MAP_BASE[39:32]
+0x18    TIMEOUT       RW      0x0400       bits 15:0 idle timeout in clk cycles, 0 off
+0x1C    PERR_DATA_LO  RO      0            bad record, bits 31:0
+0x20    PERR_DATA_HI  RO      0            bad record, bits 63:32
+0x24    PERR_INDEX    RO      0            records kept before the bad one
+0x28    AXI_ERR_INFO  RO      0            bits 17:0 segment, 19:18 response, bit 20 1
+                                           for a write-back, 0 for a fetch
+0x2C    UPDATES       RO      0            records kept
+0x30    BATCHES       RO      0            batches closed, every partition
+0x34    HITS          RO      0            page grants that needed no fetch
+0x38    MISSES        RO      0            fetches issued (AR transfers)
+0x3C    WRITEBACKS    RO      0            write-backs issued (AW transfers)
+======  ============  ======  ===========  =============================================
 
 Counters are 32 bits and wrap. MAP_BASE must be written before the first miss
 and again after every ``rst_n``. A write to MAP_BASE while pages are cached
