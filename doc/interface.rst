@@ -168,7 +168,7 @@ All registers live in the clk domain and are reset by ``rst_n``.
 ======  ============  ======  ===========  =============================================
 offset  name          access  reset        fields
 ======  ============  ======  ===========  =============================================
-0x00    ID            RO      0x4D55_420 1 block identifier
+0x00    ID            RO      0x4D55_4201  block identifier
 0x04    CMD           WO      0            bit 0 FLUSH: write 1 to start a flush
 0x08    STATUS        RO      0            bit 0 FLUSH_BUSY, bit 1 PARITY_ERR, bit 2
                                            AXI_ERR, bit 3 IDLE (no record held, no page
