@@ -1,0 +1,121 @@
+# mub_top sign-off: spine, page banks, crossbar, AXI4 master, APB port, four mub_part
+include = "signoff/mub_top.limits.toml"
+design = "designs/mub_top.json"
+
+# about 93,000 cells and 40 SRAMs flat
+patience = 4
+
+[files]
+synth = "build/flow/mub_top/results/asap7/mub_top/base/1_2_yosys.v"
+odb = "build/flow/mub_top/results/asap7/mub_top/base/6_final.odb"
+gds = "build/flow/mub_top/results/asap7/mub_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mub_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mub_top.sdc"]
+
+# page banks
+[[macro]]
+name = "fakeram_256x128"
+
+# record buffers inside each partition
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mub_part"
+lef = "build/flow/mub_part/results/asap7/mub_part/base/mub_part.lef"
+gds = "build/flow/mub_part/results/asap7/mub_part/base/6_final.gds"
+lib = { slow = "build/flow/mub_part/results/asap7/mub_part/base/mub_part_slow.lib", typical = "build/flow/mub_part/results/asap7/mub_part/base/mub_part_typical.lib", fast = "build/flow/mub_part/results/asap7/mub_part/base/mub_part_fast.lib" }
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan chains, the project's own budget: 40% of the period each way
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# In shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["upd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dma_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# main reset, synchronized in clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, caught by the two-flop reset synchronizer in clk"
+
+# APB reset, synchronized in pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+reason = "outside pin, caught by the two-flop reset synchronizer in pclk"
+
+# APB handshake and interrupt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack", "u_apb.irq"]
+reason = "four-phase request and acknowledge, and the interrupt level, each through two flops"
+
+# APB data held under the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr", "u_apb.wdata", "u_apb.write", "u_apb.rdata", "u_apb.slverr"]
+reason = "held stable from before the request rises until after the acknowledge is seen"
+
+# shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input and the tester holds both resets high"
+
+# fixed fields of the AXI bursts
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_wstrb"]
+reason = "every burst is 256 beats of 16 bytes, INCR, with all bytes written"
+
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid", "m_axi_rlast", "m_axi_bresp[0]", "m_axi_rresp[0]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "ids and RLAST are ignored, only bit 1 of a response tells an error, and APB addresses are word aligned"
+
+# scan added after synthesis, compared in function
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains after floorplan"
