@@ -85,13 +85,13 @@ reason = "outside pin, caught by the two-flop reset synchronizer in pclk"
 # APB handshake and interrupt
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_apb.ack", "u_apb.irq"]
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.irq"]
 reason = "four-phase request and acknowledge, and the interrupt level, each through two flops"
 
 # APB data held under the handshake
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.addr", "u_apb.wdata", "u_apb.write", "u_apb.rdata", "u_apb.slverr"]
+from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_wdata", "u_apb.response_data", "u_apb.response_error"]
 reason = "held stable from before the request rises until after the acknowledge is seen"
 
 # shift
@@ -99,7 +99,7 @@ reason = "held stable from before the request rises until after the acknowledge 
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "in shift every flop takes its scan input and the tester holds both resets high"
+reason = "scan mode bypasses both reset synchronizers so that the pins drive the resets in test, and the tester holds them steady while shifting"
 
 # fixed fields of the AXI bursts
 [[allow]]

@@ -64,8 +64,11 @@ budget_inputs $at_clk [get_ports {cfg_timeout* cfg_flush}] 20 400
 budget_outputs $at_clk [get_ports {sts_flushed sts_idle sts_batch}] -25 400
 
 # scan chains
-budget_inputs $at_clk [get_ports scan_in*] 20 400
-budget_outputs $at_clk [get_ports scan_out*] -25 400
+# The chains run straight to the top's scan ports, so they share the top's
+# scan budget of 40% of the period each way.
+set scan_budget [expr {0.4 * $clk_period}]
+budget_inputs $at_clk [get_ports scan_in*] 0 $scan_budget
+budget_outputs $at_clk [get_ports scan_out*] 0 $scan_budget
 if {$scan_en_free && $mode eq "func"} {
-    budget_inputs $at_clk [get_ports scan_en] 20 400
+    budget_inputs $at_clk [get_ports scan_en] 0 $scan_budget
 }
