@@ -101,8 +101,10 @@ module mub_bufsel (
   end
 
   // SRAM pin registers and macros
-  logic [3:0][1:0]  read_high;
+  logic [3:0]       read_high;
   logic [7:0][63:0] sram_data;
+  logic [7:0]       sort_pick;
+  logic [7:0]       merge_pick;
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     logic        request;
@@ -178,9 +180,13 @@ module mub_bufsel (
       sram_data[2*i+1] <= rdata_high;
     end
 
-    // which SRAM of the pair the data in sram_data came from
+    // one-hot picks of the SRAM whose data sits in sram_data
     always_ff @(posedge clk) begin
-      read_high[i] <= {read_high[i][0], ce_high_q};
+      read_high[i] <= ce_high_q;
+      sort_pick[2*i] <= (role[i] == SOURCE) & ~read_high[i];
+      sort_pick[2*i+1] <= (role[i] == SOURCE) & read_high[i];
+      merge_pick[2*i] <= (role[i] == MERGE) & ~read_high[i];
+      merge_pick[2*i+1] <= (role[i] == MERGE) & read_high[i];
     end
   end
 
@@ -188,11 +194,9 @@ module mub_bufsel (
   always_comb begin
     sort_read_data = 64'd0;
     merge_read_data = 64'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (role[i] == SOURCE)
-        sort_read_data = sort_read_data | (read_high[i][1] ? sram_data[2*i+1] : sram_data[2*i]);
-      if (role[i] == MERGE)
-        merge_read_data = merge_read_data | (read_high[i][1] ? sram_data[2*i+1] : sram_data[2*i]);
+    for (int m = 0; m < 8; m++) begin
+      sort_read_data = sort_read_data | (sram_data[m] & {64{sort_pick[m]}});
+      merge_read_data = merge_read_data | (sram_data[m] & {64{merge_pick[m]}});
     end
   end
 
