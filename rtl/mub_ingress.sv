@@ -9,6 +9,7 @@
 module mub_ingress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
 
   // FTL port
   input  logic        upd_valid,
@@ -96,14 +97,22 @@ module mub_ingress (
     if (rst) begin
       head_valid   <= 1'b0;
       spare_valid  <= 1'b0;
-      upd_ready    <= 1'b0;
       parity_error <= 1'b0;
     end else begin
       head_valid   <= head_valid_next;
       spare_valid  <= spare_valid_next;
-      upd_ready    <= ready_next;
       parity_error <= parity_error_next;
     end
+  end
+
+  // upd_ready takes its reset one edge ahead of the rest, so that no record is
+  // taken at the edge where the buffer is cleared, and the first record after
+  // reset lands at the first edge where the buffer runs again
+  always_ff @(posedge clk) begin
+    if (rst_port)
+      upd_ready <= 1'b0;
+    else
+      upd_ready <= ready_next;
   end
 
   always_ff @(posedge clk) begin
