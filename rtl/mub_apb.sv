@@ -1,0 +1,210 @@
+// APB3 slave on pclk and its crossing into the clk register block.
+//
+// The pclk side holds address, direction and write data in registers and
+// raises a request, which reaches the clk side through a two-flop
+// synchronizer. The clk side performs the access on the register block,
+// captures the read data and raises an acknowledge, which returns through
+// another synchronizer and completes the transfer with apb_pready. Both sides
+// then lower their signals in turn before the next access may start.
+module mub_apb (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        scan_mode,
+
+  // APB3 slave
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        apb_irq,
+
+  // ingress
+  input  logic        record_kept,
+  input  logic        parity_event,
+  input  logic        parity_error,
+  input  logic [63:0] parity_record,
+  input  logic        ingress_empty,
+  output logic        parity_clear,
+
+  // flush
+  output logic        flush_start,
+  input  logic        flush_busy,
+  input  logic        flush_done,
+
+  // cache and AXI engine
+  input  logic        cache_hit,
+  input  logic        pages_dirty,
+  input  logic        fetch_issued,
+  input  logic        writeback_issued,
+  input  logic        bursts_idle,
+  input  logic        axi_error,
+  input  logic [17:0] axi_error_segment,
+  input  logic [1:0]  axi_error_response,
+  input  logic        axi_error_write,
+  output logic [27:0] map_base,
+
+  // partitions
+  input  logic [3:0]  batch_closed,
+  input  logic [3:0]  partition_idle,
+  output logic [15:0] timeout
+);
+
+  // pclk reset, bypassed from the pin in scan mode
+  logic preset_sync;
+  logic preset;
+
+  mub_rst_sync u_preset_sync (
+    .clk         (pclk),
+    .rst_n_async (presetn),
+    .rst_sync    (preset_sync)
+  );
+
+  assign preset = scan_mode ? ~presetn : preset_sync;
+
+  // pclk side
+  logic        acknowledge;
+  logic        acknowledge_pclk;
+  logic        request;
+  logic        request_write;
+  logic [9:0]  request_index;
+  logic [31:0] request_wdata;
+  logic [31:0] response_data;
+  logic        response_error;
+  logic        start;
+  logic        finish;
+
+  mub_sync u_acknowledge_sync (
+    .clk      (pclk),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_pclk)
+  );
+
+  // A new access waits for the acknowledge of the previous one to fall, also
+  // after presetn alone, when the clk side may still be finishing.
+  assign start  = apb_psel & ~request & ~apb_pready & ~acknowledge_pclk;
+  assign finish = request & acknowledge_pclk & apb_psel & apb_penable;
+
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      request     <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+    end else begin
+      apb_pready  <= finish;
+      apb_pslverr <= finish ? response_error : 1'b0;
+      if (start)
+        request <= 1'b1;
+      else if (finish)
+        request <= 1'b0;
+      if (finish)
+        apb_prdata <= response_data;
+    end
+  end
+
+  // byte offset within the word is ignored
+  logic unused_byte_offset;
+
+  assign unused_byte_offset = ^apb_paddr[1:0];
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      request_write <= apb_pwrite;
+      request_index <= apb_paddr[11:2];
+      request_wdata <= apb_pwdata;
+    end
+  end
+
+  // clk side
+  logic        request_clk;
+  logic [3:0]  settle_count;
+  logic        settled;
+  logic        perform;
+  logic [31:0] read_data;
+  logic        read_error;
+
+  mub_sync u_request_sync (
+    .clk      (clk),
+    .async_in (request),
+    .sync_out (request_clk)
+  );
+
+  // rst_n can drop the acknowledge while the pclk side is about to sample the
+  // read data under it. The first access after reset waits 15 clk cycles
+  // (over two pclk periods), so the repeated access cannot change
+  // response_data while that sample may still be taken.
+  assign settled = settle_count == 4'd15;
+  assign perform = request_clk & ~acknowledge & settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+      acknowledge  <= 1'b0;
+    end else begin
+      if (~settled)
+        settle_count <= settle_count + 4'd1;
+      if (perform)
+        acknowledge <= 1'b1;
+      else if (~request_clk)
+        acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      response_data  <= read_data;
+      response_error <= read_error;
+    end
+  end
+
+  // register block
+  logic irq;
+
+  mub_regs u_regs (
+    .clk                (clk),
+    .rst                (rst),
+    .access             (perform),
+    .access_write       (request_write),
+    .access_index       (request_index),
+    .access_wdata       (request_wdata),
+    .read_data          (read_data),
+    .read_error         (read_error),
+    .record_kept        (record_kept),
+    .parity_event       (parity_event),
+    .parity_error       (parity_error),
+    .parity_record      (parity_record),
+    .ingress_empty      (ingress_empty),
+    .parity_clear       (parity_clear),
+    .flush_start        (flush_start),
+    .flush_busy         (flush_busy),
+    .flush_done         (flush_done),
+    .cache_hit          (cache_hit),
+    .pages_dirty        (pages_dirty),
+    .fetch_issued       (fetch_issued),
+    .writeback_issued   (writeback_issued),
+    .bursts_idle        (bursts_idle),
+    .axi_error          (axi_error),
+    .axi_error_segment  (axi_error_segment),
+    .axi_error_response (axi_error_response),
+    .axi_error_write    (axi_error_write),
+    .map_base           (map_base),
+    .batch_closed       (batch_closed),
+    .partition_idle     (partition_idle),
+    .timeout            (timeout),
+    .irq                (irq)
+  );
+
+  // interrupt into pclk
+  mub_sync u_irq_sync (
+    .clk      (pclk),
+    .async_in (irq),
+    .sync_out (apb_irq)
+  );
+
+endmodule
