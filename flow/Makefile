@@ -1,0 +1,79 @@
+# Physical flow of mub_part and mub_top on OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(CURDIR)/..)
+BUILD := $(ROOT)/build/flow
+SCRIPTS := $(CURDIR)/scripts
+NUM_CORES := 8
+
+# The platform sets its own list, so ours must come on the command line.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+PART_RTL ?= $(wildcard $(ROOT)/rtl/*.sv)
+PART_SDC ?= $(ROOT)/flow/constraints/mub_part.sdc
+TOP_RTL ?= $(PART_RTL)
+TOP_SDC ?= $(ROOT)/flow/constraints/mub_top.sdc
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamp = $(BUILD)/$(1)/stamps/$(2)
+
+PART := $(call results,mub_part)
+TOP := $(call results,mub_top)
+
+# ORFS for one level: level, RTL, SDC
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  VERILOG_FILES='$(2)' SDC_FILE=$(3) MUB_SDC=$(3)
+
+# Lines of one section of config.mk; the lines above the first section
+# belong to synthesis.
+section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {s = substr($$0, 3)} \
+  (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
+
+# A stage runs again when the content of its inputs changes. Its stamp holds
+# a hash of its section of config.mk and its files, and is rewritten only when
+# that hash differs, so make sees a new date only then.
+# Arguments: level, stage, section, files
+define stamp_rule
+$(call stamp,$(1),$(2)): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ $(call section,$(1),$(3)); echo '$(DONT_USE)'; echo $(4); cat $(4); } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Partition
+PART_SYNTH_IN := $(PART_RTL) $(PART_SDC)
+PART_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_part.tcl pins_part.tcl scan_replace.tcl macros_part.tcl pdn_part.tcl)
+PART_PLACE_IN :=
+
+$(eval $(call stamp_rule,mub_part,synth,Synthesis,$(PART_SYNTH_IN)))
+$(eval $(call stamp_rule,mub_part,floorplan,Floorplan,$(PART_FLOORPLAN_IN)))
+$(eval $(call stamp_rule,mub_part,place,Placement,$(PART_PLACE_IN)))
+
+# ORFS reads a copy of the SDC in the results folder, so the files that it
+# sources must be found there too.
+$(PART)/1_synth.odb: $(call stamp,mub_part,synth)
+	mkdir -p $(PART) && ln -sf $(wildcard $(dir $(PART_SDC))*.tcl) $(PART)/
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) clean_synth
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) synth
+
+$(PART)/2_floorplan.odb: $(PART)/1_synth.odb $(call stamp,mub_part,floorplan)
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-floorplan
+
+$(PART)/3_place.odb: $(PART)/2_floorplan.odb $(call stamp,mub_part,place)
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-place
+
+.PHONY: synth-part floorplan-part place-part
+synth-part: $(PART)/1_synth.odb
+floorplan-part: $(PART)/2_floorplan.odb
+place-part: $(PART)/3_place.odb
+
+# Placed figures of one level: make -C flow report-place-part
+.PHONY: report-place-part
+report-place-part: $(PART)/3_place.odb
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place

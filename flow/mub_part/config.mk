@@ -1,0 +1,49 @@
+# Sort-and-merge partition, hardened once and placed four times in mub_top
+
+MUB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MUB_SCRIPTS := $(MUB_ROOT)/flow/scripts
+
+export DESIGN_NAME = mub_part
+export DESIGN_NICKNAME = mub_part
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(wildcard $(MUB_ROOT)/rtl/*.sv)
+export SDC_FILE ?= $(MUB_ROOT)/flow/constraints/mub_part.sdc
+
+# The flow leaves scan_en free, so that shift paths get hold repair too.
+export SCAN_EN_FREE = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LVT flops and clock buffers; SLVT only where the resizer needs it
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The SRAM Liberty is typical only, so it stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+export MUB_UTILIZATION = 0.54
+export MUB_DIE_WIDTH = 208
+export MUB_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(MUB_SCRIPTS)/outline_part.tcl
+export FOOTPRINT_TCL = $(MUB_SCRIPTS)/pins_part.tcl
+export POST_FLOORPLAN_TCL = $(MUB_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(MUB_SCRIPTS)/macros_part.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MUB_SCRIPTS)/pdn_part.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

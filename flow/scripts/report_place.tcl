@@ -1,0 +1,51 @@
+# Placed-design figures: slack at SS and FF, cells, Vt mix, congestion
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# Timing
+report_worst_slack -max
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Cells by kind and Vt
+set block [ord::get_db_block]
+set counts [dict create logic 0 buffer 0 flop 0 tap 0 macro 0]
+set vt [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* $name]} {
+    set kind tap
+  } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+    set kind buffer
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]} {
+    set kind flop
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+  if {$kind ne "macro" && $kind ne "tap" && [regexp {_75t_(L|R|SL)$} $name -> flavor]} {
+    dict incr vt $flavor
+  }
+}
+set cells [expr {[dict get $counts logic] + [dict get $counts buffer] + [dict get $counts flop]}]
+dict for {kind count} $counts {
+  puts "FIGURE cells_$kind $count"
+}
+dict for {flavor count} $vt {
+  puts [format "FIGURE vt_%s %d (%.1f%%)" $flavor $count [expr {100.0 * $count / max($cells, 1)}]]
+}
+report_design_area
+
+# Congestion from a trial global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
