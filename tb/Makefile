@@ -25,7 +25,8 @@ build: $(BIN)
 $(BIN): $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(MODELS) $(DESIGN)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(JOBS) --top-module mub_tb --Mdir $(BUILD)/obj \
-	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(abspath $(MODELS)) $(addprefix $(ROOT)/,$(RTL) $(BENCH)) > $(BUILD)/verilator.log 2>&1 \
 	  || (tail -40 $(BUILD)/verilator.log; exit 1)
 

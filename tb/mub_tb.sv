@@ -359,12 +359,14 @@ module mub_tb;
     set_map_base(base);
   endtask
 
-  // Upper half of the reset window: outputs must be quiet while any clk register is in reset
-  logic [5:0] rst_n_sampled = '1;
+  // rst_n sampled low at edge k resets every clk register at edge k + 4, so the
+  // outputs seen at edge e must be quiet when rst_n was low at edge e - 5
+  localparam int RESET_EDGES = 4;
+  logic [RESET_EDGES:0] rst_n_sampled = '1;
 
   always @(posedge clk) begin
     clk_cycles++;
-    if (!rst_n_sampled[5]) begin
+    if (!rst_n_sampled[RESET_EDGES]) begin
       if (upd_ready)
         fail("upd_ready is 1 while the clk domain is in reset");
       if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)
@@ -372,13 +374,14 @@ module mub_tb;
       if (m_axi_bready || m_axi_rready)
         fail("m_axi_bready or m_axi_rready is 1 while the clk domain is in reset");
     end
-    rst_n_sampled <= {rst_n_sampled[4:0], rst_n};
+    rst_n_sampled <= {rst_n_sampled[RESET_EDGES-1:0], rst_n};
   end
 
   // Traffic with parity errors served as software would
 
   task automatic serve_parity_error();
     logic [31:0] value;
+    logic again;
     int waited;
     waited = 0;
     while (!apb_irq && waited < 200) begin
@@ -401,10 +404,11 @@ module mub_tb;
     $display("parity error at record %0d served, %0d records discarded behind it",
              u_drv.kept_before_bad, u_drv.discarded.size());
     u_drv.resend();
-    apb_write(REG_IRQ_STATUS, IRQ_PARITY);
 
     // A bad record among the next few resent ones may set the error again at once
-    if (!u_drv.bad_ahead(64))
+    again = u_drv.bad_ahead(64);
+    apb_write(REG_IRQ_STATUS, IRQ_PARITY);
+    if (!again)
       expect_reg(REG_STATUS, 0, STATUS_PARITY_ERR, "STATUS.PARITY_ERR after clear");
   endtask
 
@@ -432,6 +436,10 @@ module mub_tb;
     @(negedge clk);
     if (traffic_running && upd_ready)
       fail("upd_ready is still 1 after CMD.FLUSH was performed");
+
+    // The scoreboard hears of a record one edge after its transfer
+    @(posedge clk);
+    @(negedge clk);
     u_score.take_snapshot();
 
     start = clk_cycles;
@@ -483,8 +491,10 @@ module mub_tb;
     start_ns = $realtime;
     for (int cycle = 0; cycle < window; cycle++) begin
       @(posedge clk);
-      if (u_drv.queue.size() == 0)
+      if (u_drv.queue.size() == 0) begin
         fail("the driver ran out of records inside the measuring window");
+        break;
+      end
     end
     per_kcycle = int'((u_drv.taken_count - taken_start) * 1000 / window);
     window_start_ns = start_ns;
@@ -631,7 +641,7 @@ module mub_tb;
     flush_and_check(1'b0, 20000);
 
     set_segments(18'h04102, 4, 4);
-    queue_random(3000, 5);
+    queue_random(6000, 5);
     measure(200, 4000, rate);
     $display("one hot partition: %0d updates per 1000 cycles", rate);
     run_until_drained(40000);

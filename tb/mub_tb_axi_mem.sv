@@ -134,11 +134,11 @@ module mub_tb_axi_mem (
 
   // Previous cycle's stalled requests, for the stability rule
   logic         aw_stalled;
-  logic [55:0]  aw_held;
+  logic [57:0]  aw_held;
   logic         w_stalled;
   logic [144:0] w_held;
   logic         ar_stalled;
-  logic [55:0]  ar_held;
+  logic [57:0]  ar_held;
 
   initial begin
     awready = 0;

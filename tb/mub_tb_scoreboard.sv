@@ -20,7 +20,8 @@ module mub_tb_scoreboard (
   int records_seen = 0;
   int commits_seen = 0;
 
-  // Entry key is {segment, entry}; history[key][0] is the first record's value
+  // Entry key is {segment, entry}; history[key][0] is the first record's value, and
+  // floor_index is the oldest value that a write-back may still carry (-1: DRAM's own)
   logic [31:0]  history [logic [27:0]][$];
   int           floor_index [logic [27:0]];
   int           snapshot_size [logic [27:0]];
@@ -61,7 +62,7 @@ module mub_tb_scoreboard (
         key = record[59:32];
         history[key].push_back(value_of(record));
         if (!floor_index.exists(key))
-          floor_index[key] = 0;
+          floor_index[key] = -1;
         records_seen++;
       end
 
@@ -80,9 +81,11 @@ module mub_tb_scoreboard (
               if (lane_new != lane_old)
                 fail($sformatf("segment %h entry %0d had no record but changed from %h to %h",
                                key[27:10], key[9:0], lane_old, lane_new));
+            end else if (floor_index[key] < 0 && lane_new == lane_old) begin
+              // Page written back before the entry's first record was merged
             end else begin
               found = -1;
-              for (int index = floor_index[key]; index < history[key].size(); index++) begin
+              for (int index = floor_index[key] < 0 ? 0 : floor_index[key]; index < history[key].size(); index++) begin
                 if (history[key][index] == lane_new) begin
                   found = index;
                   break;
