@@ -26,28 +26,17 @@ set abstract_views [setting ABSTRACT_VIEWS 0]
 # arrival. A flow session loads several corners and takes the slow corner's
 # window, which is the widest.
 set port_tolerance [dict get {slow 30 typical 20 fast 15} [setting SIGNOFF_ROLE slow]]
-set port_offset [setting PORT_ARRIVAL_OFFSET ""]
-
-# Earliest and latest neighbour clock, against our mean arrival
-proc neighbour_window {} {
-    if {$::port_offset ne ""} {
-        return [list $::port_offset $::port_offset]
-    }
-    return [list [expr {-$::port_tolerance}] $::port_tolerance]
-}
 
 # Port budgets
-# low and high are the outside delay, from the neighbour's own clock edge, in
-# ps. An input sees the neighbour's launch move with its clock, and an output
-# sees its capture move the other way.
+# low and high are the outside delay in ps, from the neighbour's own clock
+# edge. A neighbour clocked early launches early and captures early, so
+# every delay is widened by the tolerance on both sides.
 proc budget_inputs {reference ports low high} {
-    lassign [neighbour_window] early late
-    set_input_delay {*}$reference -min [expr {$low + $early}] $ports
-    set_input_delay {*}$reference -max [expr {$high + $late}] $ports
+    set_input_delay {*}$reference -min [expr {$low - $::port_tolerance}] $ports
+    set_input_delay {*}$reference -max [expr {$high + $::port_tolerance}] $ports
 }
 
 proc budget_outputs {reference ports low high} {
-    lassign [neighbour_window] early late
-    set_output_delay {*}$reference -min [expr {$low - $late}] $ports
-    set_output_delay {*}$reference -max [expr {$high - $early}] $ports
+    set_output_delay {*}$reference -min [expr {$low - $::port_tolerance}] $ports
+    set_output_delay {*}$reference -max [expr {$high + $::port_tolerance}] $ports
 }

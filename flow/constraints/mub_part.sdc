@@ -70,5 +70,7 @@ set scan_budget [expr {0.4 * $clk_period}]
 budget_inputs $at_clk [get_ports scan_in*] 0 $scan_budget
 budget_outputs $at_clk [get_ports scan_out*] 0 $scan_budget
 if {$scan_en_free && $mode eq "func"} {
-    budget_inputs $at_clk [get_ports scan_en] 0 $scan_budget
+    # The flow frees scan_en only so that scan paths get hold repair. It is
+    # static in both sign-off modes, so its own paths are not timed.
+    set_false_path -from [get_ports scan_en]
 }

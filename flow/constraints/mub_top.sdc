@@ -89,7 +89,9 @@ budget_outputs $at_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[
 budget_inputs $at_pclk [get_ports scan_in[8]] 0 [expr {0.4 * $pclk_period}]
 budget_outputs $at_pclk [get_ports scan_out[8]] 0 [expr {0.4 * $pclk_period}]
 if {$scan_en_free && $mode eq "func"} {
-    budget_inputs $at_clk [get_ports scan_en] 0 [expr {0.4 * $clk_period}]
+    # The flow frees scan_en only so that scan paths get hold repair. It is
+    # static in both sign-off modes, so its own paths are not timed.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Asynchronous resets
