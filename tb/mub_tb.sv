@@ -277,11 +277,21 @@ module mub_tb;
     return record;
   endfunction
 
+  // Reserved bits 61:60 are ignored by the block, so some runs set them at random
+  logic noisy_reserved = 0;
+
   function automatic void queue_random(input int count, input int unmap_pct);
     logic [17:0] segment;
+    logic [63:0] record;
     for (int index = 0; index < count; index++) begin
       segment = segments[next_random() % segments.size()];
-      u_drv.push(make_record(segment, 10'(next_random()), next_random(), (next_random() % 100) >= unmap_pct, 1'b0));
+      record = make_record(segment, 10'(next_random()), next_random(), (next_random() % 100) >= unmap_pct, 1'b0);
+      if (noisy_reserved) begin
+        record[61:60] = 2'(next_random());
+        record[63] = 1'b0;
+        record[63] = ^record;
+      end
+      u_drv.push(record);
     end
   endfunction
 
@@ -375,6 +385,26 @@ module mub_tb;
         fail("m_axi_bready or m_axi_rready is 1 while the clk domain is in reset");
     end
     rst_n_sampled <= {rst_n_sampled[RESET_EDGES-1:0], rst_n};
+  end
+
+  // First record taken after each rst_n ends, with the driver offering throughout
+  longint release_cycle = -1;
+  int     first_take_latency = 0;
+  int     longest_first_take = 0;
+  logic   rst_n_last = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !rst_n_last)
+      release_cycle = clk_cycles;
+    if (!rst_n)
+      release_cycle = -1;
+    rst_n_last = rst_n;
+    if (release_cycle >= 0 && upd_valid && upd_ready) begin
+      first_take_latency = int'(clk_cycles - release_cycle);
+      if (first_take_latency > longest_first_take)
+        longest_first_take = first_take_latency;
+      release_cycle = -1;
+    end
   end
 
   // Traffic with parity errors served as software would
@@ -612,6 +642,7 @@ module mub_tb;
     u_mem.b_latency = 10;
     u_drv.offer_pct = 80;
     u_drv.swap_when_stalled = 1;
+    noisy_reserved = 1;
     u_bus.mode = 2;
     for (int round = 0; round < 2; round++) begin
       queue_random(2500, 5);
@@ -936,8 +967,11 @@ module mub_tb;
         expect_reg(REG_ID, BLOCK_ID, '1, "ID right after a reset");
         apb_write(REG_TIMEOUT, 32'h0200 + offset);
         expect_reg(REG_TIMEOUT, 32'h0200 + offset, '1, "TIMEOUT after a reset");
+        if (kind != 1 && release_cycle >= 0)
+          fail($sformatf("no record taken in the %0d cycles since rst_n ended", clk_cycles - release_cycle));
       end
     end
+    $display("first record after rst_n taken at most %0d cycles after the release", longest_first_take);
 
     u_drv.drop_queue();
     cycles(20);
