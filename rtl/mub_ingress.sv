@@ -1,7 +1,7 @@
 // Update ingress: port buffer, parity check, steering and credit hops.
 //
-// The FTL's records land in a two-entry skid buffer, which lets upd_ready come
-// from a register without losing a record. The head record is checked for
+// The FTL's records land in a two-entry buffer, which lets upd_ready come from
+// a register without losing a record. The head record is checked for
 // parity and sent to partition segment[1:0] through a register hop into the
 // corridor across from that partition, as long as we hold one of its eight
 // credits. A bad record is captured instead, the buffer is emptied and ingress
@@ -55,14 +55,28 @@ module mub_ingress (
   localparam int         PARTS   = 4;
   localparam logic [3:0] CREDITS = 4'd8;
 
-  // skid buffer
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        take;
+  // Two-entry buffer. The entry under the write pointer is free whenever
+  // upd_ready is 1, so it loads upd_data on upd_ready alone and the port's
+  // data path sees no logic of ours. Only the valid bits and the pointer
+  // depend on upd_valid.
+  logic [1:0]       entry_valid;
+  logic [1:0][63:0] entry_data;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             take;
+  logic             head_valid;
+  logic [63:0]      head_data;
 
-  assign take = upd_valid & upd_ready;
+  assign take       = upd_valid & upd_ready;
+  assign head_valid = entry_valid[read_pointer];
+  assign head_data  = entry_data[read_pointer];
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (upd_ready & (write_pointer == 1'(i)))
+        entry_data[i] <= upd_data;
+    end
+  end
 
   // steering decision
   logic [1:0]       target;
@@ -72,35 +86,58 @@ module mub_ingress (
   logic             send;
   logic             reject;
 
+  // Parity and the credit lookup are worked out for both entries ahead of the
+  // read pointer, to keep the pointer's large fanout out of the pop and
+  // reject paths.
+  logic [1:0] entry_credit;
+  logic [1:0] entry_parity_bad;
+
+  for (genvar i = 0; i < 2; i++) begin : g_lookup
+    assign entry_credit[i]     = credit_available[entry_data[i][43:42]];
+    assign entry_parity_bad[i] = ^entry_data[i];
+  end
+
   assign target     = head_data[43:42];
-  assign parity_bad = ^head_data;
-  assign pop        = head_valid & ~parity_error & credit_available[target];
+  assign parity_bad = entry_parity_bad[read_pointer];
+  assign pop        = head_valid & ~parity_error & entry_credit[read_pointer];
   assign send       = pop & ~parity_bad;
   assign reject     = pop & parity_bad;
 
-  // A rejected record waits for a credit of its partition like a good one,
-  // which keeps parity out of the pop path. On reject the whole buffer is
-  // dropped, together with a record taken at the same edge.
-  logic head_free;
-  logic head_valid_next;
-  logic spare_valid_next;
-  logic parity_error_next;
-  logic ready_next;
+  // A rejected record waits for a credit of its partition like a good one and
+  // spends it, which keeps parity out of the pop path and the credit counters.
+  // The credit is refunded from the steering register one cycle later. On
+  // reject the whole buffer is dropped, together with a record taken at the
+  // same edge.
+  logic [1:0] entry_valid_next;
+  logic       parity_error_next;
+  logic       ready_next;
 
-  assign head_free         = ~head_valid | pop;
-  assign head_valid_next   = ~reject & (spare_valid | take | ~head_free);
-  assign spare_valid_next  = ~head_free & (spare_valid | take);
+  for (genvar i = 0; i < 2; i++) begin : g_valid
+    assign entry_valid_next[i] = ~reject & ((entry_valid[i] & ~(pop & (read_pointer == 1'(i)))) | (take & (write_pointer == 1'(i))));
+  end
+
   assign parity_error_next = reject | (parity_error & ~parity_clear);
-  assign ready_next        = ~(head_valid_next & spare_valid_next) & ~parity_error_next & ~flush_busy & ~axi_halt;
+  assign ready_next        = ~(&entry_valid_next) & ~parity_error_next & ~flush_busy & ~axi_halt;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid   <= 1'b0;
-      spare_valid  <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else if (reject) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ take;
+      read_pointer  <= read_pointer ^ pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid  <= '0;
       parity_error <= 1'b0;
     end else begin
-      head_valid   <= head_valid_next;
-      spare_valid  <= spare_valid_next;
+      entry_valid  <= entry_valid_next;
       parity_error <= parity_error_next;
     end
   end
@@ -115,52 +152,48 @@ module mub_ingress (
       upd_ready <= ready_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free & spare_valid)
-      head_data <= spare_data;
-    else if (head_free & take)
-      head_data <= upd_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (take)
-      spare_data <= upd_data;
-  end
-
-  // credits
-  logic [PARTS-1:0]      sent;
+  // Credits. Returns and refunds are added first, so that the late spent
+  // signal only selects between two precomputed counts.
+  logic [PARTS-1:0]      spent;
+  logic [PARTS-1:0]      refund;
   logic [PARTS-1:0]      credit_return;
   logic [PARTS-1:0][3:0] credit_count;
-  logic [PARTS-1:0][3:0] credit_count_next;
+  logic [PARTS-1:0][3:0] credit_base;
+  logic [PARTS-1:0][3:0] credit_less;
+  logic [63:0]           steer_data;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_credit
-    assign sent[p]              = send & (target == 2'(p));
-    assign credit_count_next[p] = credit_count[p] - {3'd0, sent[p]} + {3'd0, credit_return[p]};
+    assign spent[p]       = pop & (target == 2'(p));
+    assign refund[p]      = parity_event & (steer_data[43:42] == 2'(p));
+    assign credit_base[p] = credit_count[p] + {3'd0, credit_return[p]} + {3'd0, refund[p]};
+    assign credit_less[p] = credit_base[p] - 4'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         credit_count[p]     <= CREDITS;
         credit_available[p] <= 1'b1;
+      end else if (spent[p]) begin
+        credit_count[p]     <= credit_less[p];
+        credit_available[p] <= credit_less[p] != 4'd0;
       end else begin
-        credit_count[p]     <= credit_count_next[p];
-        credit_available[p] <= credit_count_next[p] != 4'd0;
+        credit_count[p]     <= credit_base[p];
+        credit_available[p] <= credit_base[p] != 4'd0;
       end
     end
   end
 
-  // steering register
+  // steering register, which also holds a rejected record until it is captured
   logic [PARTS-1:0] steer_valid;
-  logic [63:0]      steer_data;
 
   always_ff @(posedge clk) begin
     if (rst)
       steer_valid <= '0;
     else
-      steer_valid <= sent;
+      steer_valid <= spent & {PARTS{~parity_bad}};
   end
 
   always_ff @(posedge clk) begin
-    if (send)
+    if (pop)
       steer_data <= head_data;
   end
 
@@ -213,8 +246,8 @@ module mub_ingress (
   always_ff @(posedge clk) begin
     if (rst)
       parity_record <= '0;
-    else if (reject)
-      parity_record <= head_data;
+    else if (parity_event)
+      parity_record <= steer_data;
   end
 
   // status and events
@@ -237,8 +270,8 @@ module mub_ingress (
     end else begin
       record_kept  <= send;
       parity_event <= reject;
-      empty        <= ~head_valid & ~spare_valid & all_credits_home;
-      drained      <= ~head_valid & ~spare_valid & all_credits_home & ~upd_ready;
+      empty        <= ~(|entry_valid) & all_credits_home;
+      drained      <= ~(|entry_valid) & all_credits_home & ~upd_ready;
     end
   end
 
