@@ -261,11 +261,15 @@ module mub_merge (
   end
 
   // word requests: a returned word's write first, else the head record's read
-  logic [127:0] merged;
+  logic [3:0]        return_mask;
+  logic [3:0][31:0]  return_lanes;
+  logic [127:0]      merged;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      merged[32*lane +: 32] = slot_mask[return_slot][lane] ? slot_data[return_slot][lane] : rdata_q[32*lane +: 32];
+  assign return_mask = slot_mask[return_slot];
+  assign return_lanes = slot_data[return_slot];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_merged
+    assign merged[32*lane +: 32] = return_mask[lane] ? return_lanes[lane] : rdata_q[32*lane +: 32];
   end
 
   always_ff @(posedge clk) begin
@@ -320,7 +324,10 @@ module mub_merge (
         MERGE: begin
           if (segment_done & table_drained) begin
             pg_rel <= 1'b1;
-            phase <= (records_taken == length) ? FINISH : REQUEST;
+            if (records_taken == length)
+              phase <= FINISH;
+            else
+              phase <= REQUEST;
           end
         end
         FINISH: begin
