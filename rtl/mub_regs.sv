@@ -156,34 +156,76 @@ module mub_regs (
     end
   end
 
-  // counters
+  // Counters. Each runs as four bytes. Registered flags tell when the low
+  // byte is within four of wrapping and when an upper byte is all ones, so
+  // the carry into every byte is a few gates from registers and no long
+  // carry chain forms.
+  localparam int COUNTERS = 5;
+
+  logic [2:0]                batch_sum;
+  logic [COUNTERS-1:0][2:0]  count_amount;
+  logic [COUNTERS-1:0][31:0] count_value;
+
+  assign batch_sum = 3'(batch_q[0]) + 3'(batch_q[1]) + 3'(batch_q[2]) + 3'(batch_q[3]);
+
+  assign count_amount[0] = 3'(kept_q);
+  assign count_amount[1] = batch_sum;
+  assign count_amount[2] = 3'(hit_q);
+  assign count_amount[3] = 3'(fetch_q);
+  assign count_amount[4] = 3'(writeback_q);
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [3:0][7:0] count_byte;
+    logic [3:0][7:0] byte_next;
+    logic [3:1]      carry;
+    logic            low_top;
+    logic [2:1]      byte_full;
+
+    assign count_byte = count_value[c];
+    assign carry[1]   = low_top & (({1'b0, count_byte[0][1:0]} + count_amount[c]) > 3'd3);
+    assign carry[2]   = carry[1] & byte_full[1];
+    assign carry[3]   = carry[2] & byte_full[2];
+
+    assign byte_next[0] = count_byte[0] + 8'(count_amount[c]);
+
+    for (genvar k = 1; k < 4; k++) begin : g_byte
+      assign byte_next[k] = count_byte[k] + 8'(carry[k]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_value[c] <= '0;
+        low_top        <= 1'b0;
+        byte_full      <= '0;
+      end else begin
+        count_value[c] <= byte_next;
+        low_top        <= &byte_next[0][7:2];
+        byte_full[1]   <= &byte_next[1];
+        byte_full[2]   <= &byte_next[2];
+      end
+    end
+  end
+
   logic [31:0] updates;
   logic [31:0] batches;
   logic [31:0] hits;
   logic [31:0] misses;
   logic [31:0] writebacks;
-  logic [31:0] parity_index;
-  logic [2:0]  batch_sum;
 
-  assign batch_sum = 3'(batch_q[0]) + 3'(batch_q[1]) + 3'(batch_q[2]) + 3'(batch_q[3]);
+  assign updates    = count_value[0];
+  assign batches    = count_value[1];
+  assign hits       = count_value[2];
+  assign misses     = count_value[3];
+  assign writebacks = count_value[4];
+
+  // sequence number of a bad record
+  logic [31:0] parity_index;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      updates      <= '0;
-      batches      <= '0;
-      hits         <= '0;
-      misses       <= '0;
-      writebacks   <= '0;
+    if (rst)
       parity_index <= '0;
-    end else begin
-      updates    <= updates + 32'(kept_q);
-      batches    <= batches + 32'(batch_sum);
-      hits       <= hits + 32'(hit_q);
-      misses     <= misses + 32'(fetch_q);
-      writebacks <= writebacks + 32'(writeback_q);
-      if (parity_event_q)
-        parity_index <= updates;
-    end
+    else if (parity_event_q)
+      parity_index <= updates;
   end
 
   // read mux
