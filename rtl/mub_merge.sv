@@ -43,6 +43,7 @@ module mub_merge (
   localparam int RETURN_EDGES = 6;
 
   typedef struct packed {
+    logic        first;
     logic [17:0] segment;
     logic [7:0]  word;
     logic [1:0]  lane;
@@ -117,7 +118,8 @@ module mub_merge (
   logic [2:0]               queue_count;
   entry_t                   incoming;
   entry_t                   head;
-  logic [17:0]              page_segment;
+  logic                     first_of_batch;
+  logic [17:0]              last_segment;
   logic                     head_valid;
   logic                     consumed;
   logic                     head_take;
@@ -128,6 +130,7 @@ module mub_merge (
   logic unused_record_bits;
 
   assign unused_record_bits = ^{read_data[63], read_data[61:60]};
+  assign incoming.first = first_of_batch | (read_data[59:42] != last_segment);
   assign incoming.segment = read_data[59:42];
   assign incoming.word = read_data[41:34];
   assign incoming.lane = read_data[33:32];
@@ -149,19 +152,6 @@ module mub_merge (
       head <= incoming;
   end
 
-  // The segment compare is done as a record enters the head register, to keep
-  // it off the combine path. The page segment changes only while the head waits.
-  logic head_same_page;
-
-  always_ff @(posedge clk) begin
-    if (phase == REQUEST)
-      head_same_page <= 1'b1;
-    else if (queue_pop)
-      head_same_page <= (queue[read_pointer].segment == page_segment);
-    else if (bypass)
-      head_same_page <= (incoming.segment == page_segment);
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= 2'd0;
@@ -177,6 +167,31 @@ module mub_merge (
         head_valid <= queue_pop | bypass;
       outstanding <= outstanding + {2'd0, issue_read} - {2'd0, queue_pop | bypass};
     end
+  end
+
+  // Records arrive sorted, so each one is marked as it arrives when its
+  // segment differs from the record before it. This keeps the segment compare
+  // off the combine path. A marked head belongs to the next page until that
+  // page has been requested.
+  logic head_requested;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      first_of_batch <= 1'b1;
+    else if (arrive)
+      first_of_batch <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive)
+      last_segment <= incoming.segment;
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == REQUEST)
+      head_requested <= 1'b1;
+    else if (queue_pop | bypass)
+      head_requested <= 1'b0;
   end
 
   // in-flight slots
@@ -199,7 +214,7 @@ module mub_merge (
   logic             allocate;
   logic [3:0]       head_lane_hot;
 
-  assign in_page = (phase == MERGE) & head_valid & head_same_page;
+  assign in_page = (phase == MERGE) & head_valid & (~head.first | head_requested);
   assign head_lane_hot = 4'b0001 << head.lane;
 
   always_comb begin
@@ -340,10 +355,8 @@ module mub_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == REQUEST) begin
+    if (phase == REQUEST)
       pg_seg <= head.segment;
-      page_segment <= head.segment;
-    end
   end
 
   always_ff @(posedge clk) begin
