@@ -89,12 +89,13 @@ own part, which is more than twice what a registered port needs. The spare
 time sits on both sides, so neither the corridor registers nor the partition's
 port registers have to be placed with care beyond standing near their pins.
 
-The earliest times are set by the flops of the kit. The fastest clock-to-output
-of any ASAP7 flop is 21.1 ps (SDFHx4 in SLVT at the fast corner with a light
-load), 20.0 ps after the 5% early derate, so a corridor register changes a
-partition input no earlier than 20 ps after its clock. No kit flop needs more
-than 22.3 ps of hold at any corner (DFFHQNx1 in LVT at the slow corner), so a
-partition output must hold for 25 ps after the corridor register's clock.
+The earliest times are set by the kit's flip-flops (DFFHQN, DFFHQx4 and SDFH
+in LVT, RVT and SLVT). The fastest clock-to-output among them is 21.1 ps
+(SDFHx4 in SLVT at the fast corner, with 1 fF of load), which is 20.0 ps after
+the 5% early derate, so a corridor register changes a partition input no
+earlier than 20 ps after its clock. The largest hold requirement is 22.5 ps
+(RVT at the slow corner, with a sharp data edge), so a partition output must
+hold for 25 ps after the corridor register's clock.
 
 ====================  =======================================================  ===========  ============
 group                 ports                                                    in (ps)      out (ps)
@@ -139,17 +140,19 @@ would launch bus data 180 ps before our input registers are clocked, and the
 
 We therefore state the clock arrival that a neighbour's port registers must
 have, with a tolerance, at each corner. The slow figures come from the plan.
-The typical and fast ones are scaled by the delay of a chain of BUFx12f clock
-buffers, which the kit's Liberty gives as 203 ps at the slow corner, 136 ps
-(0.67 of it) at the typical corner and 99 ps (0.49) at the fast corner.
+The typical and fast ones are scaled by how a built tree of the partition
+moved between corners. Its registers' mean arrival was 221 ps at the slow
+corner, 165 ps (0.75 of it) at the typical corner and 135 ps (0.61) at the fast
+corner, because wire delay does not speed up with the cells. The tolerances
+are scaled alike and rounded up.
 
 ======  ==============================  ===================================  =========
 corner  top ports, from the top's       partition ports, from the            tolerance
         ``clk`` pin                     partition's ``clk`` pin
 ======  ==============================  ===================================  =========
 SS      480 ps                          230 ps                               30 ps
-TT      320 ps                          155 ps                               20 ps
-FF      235 ps                          115 ps                               15 ps
+TT      360 ps                          175 ps                               25 ps
+FF      295 ps                          140 ps                               20 ps
 ======  ==============================  ===================================  =========
 
 The condition on neighbours is then:
@@ -204,9 +207,9 @@ setting               default   effect
 Limitations
 -----------
 
-- The typical and fast arrivals are scaled estimates until the tree is built
-  and measured at those corners. So is the 480 ps at the slow corner, which
-  comes from the plan.
+- The arrivals are estimates until both levels' trees are built. The slow
+  ones come from the plan, and the others are scaled by one trial tree of the
+  partition, built on its placed database outside the flow.
 - The minimum input delay of 20 ps at the partition holds only while every
   corridor register drives its hop directly from a flop of the kit. Logic or a
   latch between them would need a new figure.

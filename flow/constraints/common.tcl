@@ -25,7 +25,7 @@ set abstract_views [setting ABSTRACT_VIEWS 0]
 # Registers facing our ports must be clocked within this many ps of our mean
 # arrival. A flow session loads several corners and takes the slow corner's
 # window, which is the widest.
-set port_tolerance [dict get {slow 30 typical 20 fast 15} [setting SIGNOFF_ROLE slow]]
+set port_tolerance [dict get {slow 30 typical 25 fast 20} [setting SIGNOFF_ROLE slow]]
 
 # Port budgets
 # low and high are the outside delay in ps, from the neighbour's own clock
