@@ -55,8 +55,9 @@ module mub_fill #(
 
   // input queue
   logic [7:0][63:0] queue_data;
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
+  logic [7:0]       write_slot;
+  logic [7:0]       read_slot;
+  logic [63:0]      queue_head;
   logic [3:0]       queue_count;
   logic             open;
   logic [15:0]      idle_cycles;
@@ -67,19 +68,30 @@ module mub_fill #(
   assign pop = open & (queue_count != 4'd0) & (batch_length != BATCH_RECORDS) & ~close_now;
   assign queue_empty = (queue_count == 4'd0) & ~in_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (in_valid_q)
-      queue_data[write_pointer] <= in_data_q;
+  // one-hot pointers keep the 64-bit read select shallow
+  for (genvar entry = 0; entry < 8; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (in_valid_q & write_slot[entry])
+        queue_data[entry] <= in_data_q;
+    end
+  end
+
+  always_comb begin
+    queue_head = 64'd0;
+    for (int entry = 0; entry < 8; entry++)
+      queue_head = queue_head | (queue_data[entry] & {64{read_slot[entry]}});
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_slot <= 8'd1;
+      read_slot <= 8'd1;
       queue_count <= 4'd0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, in_valid_q};
-      read_pointer <= read_pointer + {2'd0, pop};
+      if (in_valid_q)
+        write_slot <= {write_slot[6:0], write_slot[7]};
+      if (pop)
+        read_slot <= {read_slot[6:0], read_slot[7]};
       queue_count <= queue_count + {3'd0, in_valid_q} - {3'd0, pop};
     end
   end
@@ -120,7 +132,7 @@ module mub_fill #(
 
   always_ff @(posedge clk) begin
     buffer_addr <= batch_length[8:0];
-    buffer_data <= queue_data[read_pointer];
+    buffer_data <= queue_head;
   end
 
   // first digit count
