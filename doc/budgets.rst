@@ -4,9 +4,9 @@ Skathi-MUB port budgets
 Every port of ``mub_top`` and ``mub_part`` is registered right behind its pin,
 so a port path is one register, some wire and perhaps a buffer on each side
 of the boundary. A port budget is the part of the clock period that the
-outside may use: for an input, the time from the neighbour's clock edge until
-the data is at our pin; for an output, the time from our pin to the
-neighbour's register, setup included. We count both from the mean clock
+outside may use. For an input it runs from the neighbour's clock edge until
+the data is at our pin, and for an output from our pin to the neighbour's
+register, setup included. We count both from the mean clock
 arrival at our own registers, so the budget is true only if the neighbour's
 register is clocked at about the same time as ours. That condition is given
 under `Clock arrival at the neighbours`_, and it is as much part of the budget
@@ -129,9 +129,9 @@ the sign-off tools hold the SDC to.
 Clock arrival at the neighbours
 -------------------------------
 
-Our registers see the clock late. The design plan (section Clock) puts every flop and SRAM clock
-pin of both levels at about 480 ps after the top's ``clk`` pin at the slow
-corner. Counted from the ``clk`` pin, an AXI output would need 480 + 445 + 27 =
+Our registers see the clock late. The design plan (section Clock) puts every
+flop and SRAM clock pin of both levels at about 480 ps after the top's ``clk``
+pin at the slow corner. Counted from the ``clk`` pin, an AXI output would need 480 + 445 + 27 =
 952 ps, over the 889 ps period. The budgets above hold only because they count
 from our own mean arrival, and that is right only if the register on the
 other side is clocked at about the same time. A neighbour clocked at 300 ps
