@@ -51,8 +51,18 @@ if {$estimated} {
 } else {
     read_spef $::env(SPEF)
 }
+# A built tree leaves no register clock pin on the port's own net.
+set direct 0
+foreach pin [all_registers -clock_pins] {
+    set sink([get_full_name $pin]) 1
+}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+    if {[info exists sink([get_full_name $pin])]} {
+        incr direct
+    }
+}
 set mean [mean_clock_arrival clk]
-if {$mean == 0.0} {
+if {$mean == 0.0 || $direct} {
     puts "port_arrival_check: FAIL, clk has no built tree in [required ODB]"
     exit 1
 }
