@@ -1,4 +1,9 @@
-// AXI4 master: page fetches into and write-backs out of the banks
+// AXI4 master that moves pages between the banks and DRAM. A fetch is one
+// 256-beat read burst whose beats are written into the bank as they arrive,
+// and a write-back is one 256-beat write burst whose words are read out of
+// the bank ahead of the W channel into a small buffer. At most one burst of
+// each kind is open, and both share the engine's single bank port, with
+// fetch beats first.
 module mub_axi #(
   parameter int W_BUFFER_DEPTH = 6
 ) (
@@ -48,8 +53,10 @@ module mub_axi #(
   output logic               m_axi_wvalid,
   input  logic               m_axi_wready,
 
-  // AXI4 write response
+  // AXI4 write response; ids are ignored since one burst of each kind is open
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]         m_axi_bid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]         m_axi_bresp,
   input  logic               m_axi_bvalid,
   output logic               m_axi_bready,
@@ -63,11 +70,15 @@ module mub_axi #(
   output logic               m_axi_arvalid,
   input  logic               m_axi_arready,
 
-  // AXI4 read data
+  // AXI4 read data; the master counts beats and ignores the id and RLAST
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]         m_axi_rid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0]       m_axi_rdata,
   input  logic [1:0]         m_axi_rresp,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               m_axi_rlast,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               m_axi_rvalid,
   output logic               m_axi_rready,
 
@@ -83,6 +94,354 @@ module mub_axi #(
   output logic               bursts_idle,
   output logic               evt_miss,
   output logic               evt_writeback
+
 );
+
+  localparam int COUNT_BITS = $clog2(W_BUFFER_DEPTH + 1);
+  localparam int INDEX_BITS = $clog2(W_BUFFER_DEPTH);
+
+  // Fixed burst shape
+  assign m_axi_awlen   = 8'd255;
+  assign m_axi_awsize  = 3'd4;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_arlen   = 8'd255;
+  assign m_axi_arsize  = 3'd4;
+  assign m_axi_arburst = 2'd1;
+  assign m_axi_wstrb   = 16'hFFFF;
+
+  // Error state
+  logic halt_q;
+  logic error_reported_q;
+
+  // Command acceptance
+  logic fetch_open_q;
+  logic wb_open_q;
+  logic fetch_take;
+  logic wb_take;
+
+  assign fetch_ready = ~fetch_open_q & ~halt_q;
+  assign wb_ready    = ~wb_open_q & ~halt_q;
+  assign fetch_take  = fetch_valid & fetch_ready;
+  assign wb_take     = wb_valid & wb_ready;
+
+  // Read address channel
+  logic [2:0]  fetch_bank_q;
+  logic [17:0] fetch_seg_q;
+  logic        arvalid_q;
+  logic [39:0] araddr_q;
+  logic [3:0]  arid_q;
+  logic        ar_event_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arvalid_q  <= 1'b0;
+      ar_event_q <= 1'b0;
+    end else begin
+      ar_event_q <= arvalid_q & m_axi_arready;
+      if (fetch_take)
+        arvalid_q <= 1'b1;
+      else if (m_axi_arready)
+        arvalid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_take) begin
+      fetch_bank_q <= fetch_bank;
+      fetch_seg_q  <= fetch_seg;
+      araddr_q     <= {map_base + {10'd0, fetch_seg}, 12'h000};
+      arid_q       <= {1'b0, fetch_bank};
+    end
+  end
+
+  assign m_axi_arvalid = arvalid_q;
+  assign m_axi_araddr  = araddr_q;
+  assign m_axi_arid    = arid_q;
+  assign evt_miss      = ar_event_q;
+
+  // Read data channel
+  // Every beat is written into the bank in the cycle after it is taken, so
+  // rready needs no look at the bank port.
+  logic       rready_q;
+  logic [7:0] beat_q;
+  logic       beat_take;
+  logic       beat_error;
+
+  assign beat_take  = m_axi_rvalid & rready_q;
+  assign beat_error = beat_take & m_axi_rresp[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rready_q <= 1'b0;
+      beat_q   <= '0;
+    end else if (fetch_take) begin
+      rready_q <= 1'b1;
+      beat_q   <= '0;
+    end else if (beat_take) begin
+      rready_q <= (beat_q != 8'd255);
+      beat_q   <= beat_q + 8'd1;
+    end
+  end
+
+  assign m_axi_rready = rready_q;
+
+  // Write address channel
+  logic [2:0]  wb_bank_q;
+  logic [17:0] wb_seg_q;
+  logic        awvalid_q;
+  logic [39:0] awaddr_q;
+  logic [3:0]  awid_q;
+  logic        aw_event_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awvalid_q  <= 1'b0;
+      aw_event_q <= 1'b0;
+    end else begin
+      aw_event_q <= awvalid_q & m_axi_awready;
+      if (wb_take)
+        awvalid_q <= 1'b1;
+      else if (m_axi_awready)
+        awvalid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_take) begin
+      wb_bank_q <= wb_bank;
+      wb_seg_q  <= wb_seg;
+      awaddr_q  <= {map_base + {10'd0, wb_seg}, 12'h000};
+      awid_q    <= {1'b0, wb_bank};
+    end
+  end
+
+  assign m_axi_awvalid = awvalid_q;
+  assign m_axi_awaddr  = awaddr_q;
+  assign m_axi_awid    = awid_q;
+  assign evt_writeback = aw_event_q;
+
+  // Write-back reads out of the bank
+  // A read is issued only when the buffer has room for its word, counting the
+  // words still on their way back, because the bank path cannot be stalled.
+  logic                  reading_q;
+  logic [7:0]            read_addr_q;
+  logic [COUNT_BITS-1:0] in_flight_q;
+  logic [COUNT_BITS-1:0] buffer_count_q;
+  logic                  read_go;
+  logic                  buffer_push;
+  logic                  buffer_pop;
+
+  assign read_go = reading_q & ~beat_take
+                 & ((in_flight_q + buffer_count_q) < COUNT_BITS'(W_BUFFER_DEPTH));
+  assign buffer_push = eng_rvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading_q   <= 1'b0;
+      read_addr_q <= '0;
+    end else if (wb_take) begin
+      reading_q   <= 1'b1;
+      read_addr_q <= '0;
+    end else if (read_go) begin
+      reading_q   <= (read_addr_q != 8'd255);
+      read_addr_q <= read_addr_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_flight_q <= '0;
+    else if (read_go && !buffer_push)
+      in_flight_q <= in_flight_q + 1'b1;
+    else if (buffer_push && !read_go)
+      in_flight_q <= in_flight_q - 1'b1;
+  end
+
+  // Bank port request register
+  logic         eng_req_q;
+  logic         eng_we_q;
+  logic [2:0]   eng_bank_q;
+  logic [7:0]   eng_addr_q;
+  logic [127:0] eng_wdata_q;
+  logic         eng_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      eng_req_q <= 1'b0;
+    else
+      eng_req_q <= beat_take | read_go;
+  end
+
+  always_ff @(posedge clk) begin
+    eng_we_q    <= beat_take;
+    eng_bank_q  <= beat_take ? fetch_bank_q : wb_bank_q;
+    eng_addr_q  <= beat_take ? beat_q : read_addr_q;
+    eng_last_q  <= beat_take ? (beat_q == 8'd255) : (read_addr_q == 8'd255);
+    eng_wdata_q <= m_axi_rdata;
+  end
+
+  assign eng_req   = eng_req_q;
+  assign eng_we    = eng_we_q;
+  assign eng_bank  = eng_bank_q;
+  assign eng_addr  = eng_addr_q;
+  assign eng_wdata = eng_wdata_q;
+
+  // Done reports
+  // Both are raised at the edge at which the bank input register captures the
+  // last request, so mub_cache can move the bank to a new owner one edge
+  // later. A fetch that ends after an error is not reported, so its page is
+  // never granted.
+  logic fetch_last;
+  logic read_last;
+  logic fetch_done_q;
+  logic wb_read_done_q;
+
+  assign fetch_last = eng_req_q & eng_we_q & eng_last_q;
+  assign read_last  = eng_req_q & ~eng_we_q & eng_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_open_q   <= 1'b0;
+      fetch_done_q   <= 1'b0;
+      wb_read_done_q <= 1'b0;
+    end else begin
+      fetch_done_q   <= fetch_last & ~halt_q;
+      wb_read_done_q <= read_last;
+      if (fetch_take)
+        fetch_open_q <= 1'b1;
+      else if (fetch_last)
+        fetch_open_q <= 1'b0;
+    end
+  end
+
+  assign fetch_done   = fetch_done_q;
+  assign wb_read_done = wb_read_done_q;
+
+  // W buffer
+  logic [127:0]          buffer_q [W_BUFFER_DEPTH];
+  logic [INDEX_BITS-1:0] write_index_q;
+  logic [INDEX_BITS-1:0] read_index_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index_q  <= '0;
+      read_index_q   <= '0;
+      buffer_count_q <= '0;
+    end else begin
+      if (buffer_push)
+        write_index_q <= (write_index_q == INDEX_BITS'(W_BUFFER_DEPTH - 1)) ? '0 : write_index_q + 1'b1;
+      if (buffer_pop)
+        read_index_q <= (read_index_q == INDEX_BITS'(W_BUFFER_DEPTH - 1)) ? '0 : read_index_q + 1'b1;
+      if (buffer_push && !buffer_pop)
+        buffer_count_q <= buffer_count_q + 1'b1;
+      else if (buffer_pop && !buffer_push)
+        buffer_count_q <= buffer_count_q - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push)
+      buffer_q[write_index_q] <= eng_rdata;
+  end
+
+  // Write data channel
+  logic         wvalid_q;
+  logic [127:0] wdata_q;
+  logic         wlast_q;
+  logic [7:0]   w_beat_q;
+
+  assign buffer_pop = (buffer_count_q != '0) & (~wvalid_q | m_axi_wready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wvalid_q <= 1'b0;
+      wlast_q  <= 1'b0;
+      w_beat_q <= '0;
+    end else if (buffer_pop) begin
+      wvalid_q <= 1'b1;
+      wlast_q  <= (w_beat_q == 8'd255);
+      w_beat_q <= w_beat_q + 8'd1;
+    end else if (m_axi_wready) begin
+      wvalid_q <= 1'b0;
+      wlast_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop)
+      wdata_q <= buffer_q[read_index_q];
+  end
+
+  assign m_axi_wvalid = wvalid_q;
+  assign m_axi_wdata  = wdata_q;
+  assign m_axi_wlast  = wlast_q;
+
+  // Write response channel
+  logic bready_q;
+  logic wb_done_q;
+  logic response_take;
+  logic response_error;
+
+  assign response_take  = m_axi_bvalid & bready_q;
+  assign response_error = response_take & m_axi_bresp[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bready_q  <= 1'b0;
+      wb_open_q <= 1'b0;
+      wb_done_q <= 1'b0;
+    end else begin
+      wb_done_q <= response_take;
+      if (wb_take) begin
+        bready_q  <= 1'b1;
+        wb_open_q <= 1'b1;
+      end else if (response_take) begin
+        bready_q  <= 1'b0;
+        wb_open_q <= 1'b0;
+      end
+    end
+  end
+
+  assign m_axi_bready = bready_q;
+  assign wb_done      = wb_done_q;
+
+  // Error capture
+  // The first error response is kept. Bursts already issued run to their end,
+  // and only then is the error reported.
+  logic [17:0] error_seg_q;
+  logic [1:0]  error_resp_q;
+  logic        error_write_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      halt_q           <= 1'b0;
+      error_reported_q <= 1'b0;
+      error_seg_q      <= '0;
+      error_resp_q     <= '0;
+      error_write_q    <= 1'b0;
+    end else begin
+      if (!halt_q && beat_error) begin
+        halt_q        <= 1'b1;
+        error_seg_q   <= fetch_seg_q;
+        error_resp_q  <= m_axi_rresp;
+        error_write_q <= 1'b0;
+      end else if (!halt_q && response_error) begin
+        halt_q        <= 1'b1;
+        error_seg_q   <= wb_seg_q;
+        error_resp_q  <= m_axi_bresp;
+        error_write_q <= 1'b1;
+      end
+      if (halt_q && !fetch_open_q && !wb_open_q)
+        error_reported_q <= 1'b1;
+    end
+  end
+
+  assign err_halt  = halt_q;
+  assign err_valid = error_reported_q;
+  assign err_seg   = error_seg_q;
+  assign err_resp  = error_resp_q;
+  assign err_write = error_write_q;
+
+  assign bursts_idle = ~fetch_open_q & ~wb_open_q;
 
 endmodule

@@ -70,6 +70,463 @@ module mub_cache (
   // Status and counter events
   output logic               pages_dirty,
   output logic               evt_hit
+
 );
+
+  localparam int PARTS  = 4;
+  localparam int BANKS  = 8;
+  localparam int OWNERS = 5;
+  localparam int ENGINE = 4;
+
+  // Corridor registers of the page ports, 0 NW, 1 NE, 2 SW, 3 SE
+  logic [PARTS-1:0] req_q;
+  logic [17:0]      seg_q [PARTS];
+  logic [PARTS-1:0] rel_q;
+  logic [PARTS-1:0] rel_dirty_q;
+  logic [PARTS-1:0] flushed_q;
+  logic [PARTS-1:0] gnt_q;
+  logic [PARTS-1:0] cfg_flush_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_q     <= '0;
+      rel_q     <= '0;
+      flushed_q <= '0;
+    end else begin
+      req_q     <= {se_pg_req, sw_pg_req, ne_pg_req, nw_pg_req};
+      rel_q     <= {se_pg_rel, sw_pg_rel, ne_pg_rel, nw_pg_rel};
+      flushed_q <= {se_sts_flushed, sw_sts_flushed, ne_sts_flushed, nw_sts_flushed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_q[0]    <= nw_pg_seg;
+    seg_q[1]    <= ne_pg_seg;
+    seg_q[2]    <= sw_pg_seg;
+    seg_q[3]    <= se_pg_seg;
+    rel_dirty_q <= {se_pg_dirty, sw_pg_dirty, ne_pg_dirty, nw_pg_dirty};
+  end
+
+  assign nw_pg_gnt = gnt_q[0];
+  assign ne_pg_gnt = gnt_q[1];
+  assign sw_pg_gnt = gnt_q[2];
+  assign se_pg_gnt = gnt_q[3];
+
+  assign nw_cfg_flush = cfg_flush_q[0];
+  assign ne_cfg_flush = cfg_flush_q[1];
+  assign sw_cfg_flush = cfg_flush_q[2];
+  assign se_cfg_flush = cfg_flush_q[3];
+
+  // Tags
+  logic [BANKS-1:0]  valid_q;
+  logic [17:0]       tag_q   [BANKS];
+  logic [BANKS-1:0]  dirty_q;
+  logic [OWNERS-1:0] owner_q [BANKS];
+  logic [2:0]        rank_q  [BANKS];
+  logic [BANKS-1:0]  idle;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_owner
+    assign bank_owner[b] = owner_q[b];
+    assign idle[b]       = (owner_q[b] == '0);
+  end
+
+  // Partitions as clients: waiting for a fetch, or holding a grant
+  logic [PARTS-1:0] client_miss_q;
+  logic [PARTS-1:0] client_granted_q;
+  logic [2:0]       client_bank_q [PARTS];
+  logic [2:0]       misses_open;
+
+  always_comb begin
+    misses_open = '0;
+    for (int p = 0; p < PARTS; p++)
+      misses_open = misses_open + {2'd0, client_miss_q[p]};
+  end
+
+  // Victim: the idle bank with the lowest key, invalid banks first, then by
+  // LRU rank. Ranks are a permutation of 0 to 7, so keys never tie.
+  logic [BANKS-1:0] victim_d;
+  logic [3:0]       victim_key [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      victim_key[b] = {valid_q[b], rank_q[b]};
+    for (int b = 0; b < BANKS; b++) begin
+      victim_d[b] = idle[b];
+      for (int c = 0; c < BANKS; c++)
+        if (c != b && idle[c] && victim_key[c] < victim_key[b])
+          victim_d[b] = 1'b0;
+    end
+  end
+
+  // Flush candidate: a clean-able page that nobody owns
+  logic [BANKS-1:0] flush_candidate;
+  logic [2:0]       flush_bank;
+
+  assign flush_candidate = valid_q & dirty_q & idle;
+
+  always_comb begin
+    flush_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--)
+      if (flush_candidate[b])
+        flush_bank = 3'(b);
+  end
+
+  // Sequencer state
+  localparam logic [1:0] S_SELECT  = 2'd0;
+  localparam logic [1:0] S_COMPARE = 2'd1;
+  localparam logic [1:0] S_ACT     = 2'd2;
+
+  localparam logic [2:0] F_IDLE      = 3'd0;
+  localparam logic [2:0] F_DRAIN     = 3'd1;
+  localparam logic [2:0] F_PARTS     = 3'd2;
+  localparam logic [2:0] F_WRITEBACK = 3'd3;
+  localparam logic [2:0] F_END       = 3'd4;
+
+  logic [1:0]       state_q;
+  logic [2:0]       flush_state_q;
+  logic [1:0]       turn_q;
+  logic [1:0]       look_part_q;
+  logic [17:0]      look_seg_q;
+  logic [BANKS-1:0] hit_q;
+  logic [BANKS-1:0] victim_q;
+
+  // Round-robin pick among waiting partitions
+  logic [PARTS-1:0] waiting;
+  logic             pick_valid;
+  logic [1:0]       pick_part;
+
+  assign waiting = req_q & ~client_miss_q & ~client_granted_q & ~rel_q;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_part  = turn_q;
+    for (int i = PARTS - 1; i >= 0; i--) begin
+      if (waiting[turn_q + 2'(i)]) begin
+        pick_valid = 1'b1;
+        pick_part  = turn_q + 2'(i);
+      end
+    end
+  end
+
+  // Hit and victim as indices
+  logic [2:0] hit_bank;
+  logic [2:0] victim_bank;
+
+  always_comb begin
+    hit_bank    = '0;
+    victim_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (hit_q[b])
+        hit_bank = 3'(b);
+      if (victim_q[b])
+        victim_bank = 3'(b);
+    end
+  end
+
+  // Engine channels as seen from here
+  logic        fetch_valid_q;
+  logic [2:0]  fetch_bank_q;
+  logic [17:0] fetch_seg_q;
+  logic [1:0]  fetch_part_q;
+  logic        fetch_busy_q;
+  logic        wb_valid_q;
+  logic [2:0]  wb_bank_q;
+  logic [17:0] wb_seg_q;
+  logic        wb_busy_q;
+  logic        wb_reading_q;
+  logic        wb_flush_q;
+
+  assign fetch_valid = fetch_valid_q;
+  assign fetch_bank  = fetch_bank_q;
+  assign fetch_seg   = fetch_seg_q;
+  assign wb_valid    = wb_valid_q;
+  assign wb_bank     = wb_bank_q;
+  assign wb_seg      = wb_seg_q;
+
+  // Fetch pick: a miss whose victim is read out and whose segment has no
+  // write-back waiting for its B response
+  logic [PARTS-1:0] fetch_eligible;
+  logic             fetch_pick_valid;
+  logic [1:0]       fetch_pick;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++)
+      fetch_eligible[p] = client_miss_q[p]
+                        & ~(wb_reading_q & (wb_bank_q == client_bank_q[p]))
+                        & ~(wb_busy_q & (wb_seg_q == seg_q[p]));
+    fetch_pick_valid = 1'b0;
+    fetch_pick       = '0;
+    for (int p = PARTS - 1; p >= 0; p--) begin
+      if (fetch_eligible[p]) begin
+        fetch_pick_valid = 1'b1;
+        fetch_pick       = 2'(p);
+      end
+    end
+  end
+
+  // Decisions of this cycle
+  logic       hit_grant;
+  logic       miss_claim;
+  logic       claim_dirty;
+  logic       flush_issue;
+  logic       fetch_issue;
+  logic       touch;
+  logic [2:0] touch_bank;
+
+  assign hit_grant   = (state_q == S_ACT) && (hit_q != '0) && idle[hit_bank] && !fetch_done;
+  assign claim_dirty = dirty_q[victim_bank];
+  assign miss_claim  = (state_q == S_ACT) && (hit_q == '0) && (victim_q != '0)
+                     && (misses_open < 3'd2) && !err_halt && !(claim_dirty && wb_busy_q);
+  assign flush_issue = (state_q == S_SELECT) && (flush_state_q == F_WRITEBACK)
+                     && (flush_candidate != '0) && !wb_busy_q && !err_halt;
+  assign fetch_issue = !fetch_busy_q && fetch_pick_valid && !err_halt;
+  assign touch       = fetch_done || hit_grant;
+  assign touch_bank  = fetch_done ? fetch_bank_q : hit_bank;
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q     <= S_SELECT;
+      turn_q      <= '0;
+      look_part_q <= '0;
+      hit_q       <= '0;
+      victim_q    <= '0;
+    end else begin
+      case (state_q)
+        S_SELECT: begin
+          if (!flush_issue && pick_valid) begin
+            look_part_q <= pick_part;
+            state_q     <= S_COMPARE;
+          end
+        end
+        S_COMPARE: begin
+          for (int b = 0; b < BANKS; b++)
+            hit_q[b] <= valid_q[b] && (tag_q[b] == look_seg_q);
+          victim_q <= victim_d;
+          state_q  <= S_ACT;
+        end
+        default: begin
+          turn_q  <= look_part_q + 2'd1;
+          state_q <= S_SELECT;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == S_SELECT)
+      look_seg_q <= seg_q[pick_part];
+  end
+
+  // Tags, owners and clients
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q          <= '0;
+      dirty_q          <= '0;
+      client_miss_q    <= '0;
+      client_granted_q <= '0;
+      gnt_q            <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        owner_q[b] <= '0;
+        rank_q[b]  <= 3'(b);
+      end
+    end else begin
+      gnt_q <= '0;
+
+      // release
+      for (int p = 0; p < PARTS; p++) begin
+        if (rel_q[p] && client_granted_q[p]) begin
+          owner_q[client_bank_q[p]] <= '0;
+          if (rel_dirty_q[p])
+            dirty_q[client_bank_q[p]] <= 1'b1;
+          client_granted_q[p] <= 1'b0;
+        end
+      end
+
+      // hit
+      if (hit_grant) begin
+        owner_q[hit_bank]             <= OWNERS'(1) << look_part_q;
+        client_granted_q[look_part_q] <= 1'b1;
+        client_bank_q[look_part_q]    <= hit_bank;
+        gnt_q[look_part_q]            <= 1'b1;
+      end
+
+      // miss: claim the victim for the engine
+      if (miss_claim) begin
+        valid_q[victim_bank]       <= 1'b0;
+        dirty_q[victim_bank]       <= 1'b0;
+        owner_q[victim_bank]       <= OWNERS'(1) << ENGINE;
+        client_miss_q[look_part_q] <= 1'b1;
+        client_bank_q[look_part_q] <= victim_bank;
+      end
+
+      // flush write-back keeps the page valid
+      if (flush_issue) begin
+        dirty_q[flush_bank] <= 1'b0;
+        owner_q[flush_bank] <= OWNERS'(1) << ENGINE;
+      end
+
+      // the engine is done reading a flushed bank
+      if (wb_read_done && wb_flush_q)
+        owner_q[wb_bank_q] <= '0;
+
+      // fetch done: page resident, granted at once
+      if (fetch_done) begin
+        valid_q[fetch_bank_q]          <= 1'b1;
+        tag_q[fetch_bank_q]            <= fetch_seg_q;
+        owner_q[fetch_bank_q]          <= OWNERS'(1) << fetch_part_q;
+        client_miss_q[fetch_part_q]    <= 1'b0;
+        client_granted_q[fetch_part_q] <= 1'b1;
+        gnt_q[fetch_part_q]            <= 1'b1;
+      end
+
+      // LRU
+      if (touch) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (3'(b) == touch_bank)
+            rank_q[b] <= 3'd7;
+          else if (rank_q[b] > rank_q[touch_bank])
+            rank_q[b] <= rank_q[b] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // Write-back channel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid_q   <= 1'b0;
+      wb_busy_q    <= 1'b0;
+      wb_reading_q <= 1'b0;
+      wb_flush_q   <= 1'b0;
+      wb_bank_q    <= '0;
+      wb_seg_q     <= '0;
+    end else begin
+      if (wb_valid_q && wb_ready)
+        wb_valid_q <= 1'b0;
+      if (wb_read_done)
+        wb_reading_q <= 1'b0;
+      if (wb_done)
+        wb_busy_q <= 1'b0;
+      if ((miss_claim && claim_dirty) || flush_issue) begin
+        wb_valid_q   <= 1'b1;
+        wb_busy_q    <= 1'b1;
+        wb_reading_q <= 1'b1;
+        wb_flush_q   <= flush_issue;
+        wb_bank_q    <= flush_issue ? flush_bank : victim_bank;
+        wb_seg_q     <= flush_issue ? tag_q[flush_bank] : tag_q[victim_bank];
+      end
+    end
+  end
+
+  // Fetch channel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid_q <= 1'b0;
+      fetch_busy_q  <= 1'b0;
+      fetch_bank_q  <= '0;
+      fetch_seg_q   <= '0;
+      fetch_part_q  <= '0;
+    end else begin
+      if (fetch_valid_q && fetch_ready)
+        fetch_valid_q <= 1'b0;
+      if (fetch_done)
+        fetch_busy_q <= 1'b0;
+      if (fetch_issue) begin
+        fetch_valid_q <= 1'b1;
+        fetch_busy_q  <= 1'b1;
+        fetch_bank_q  <= client_bank_q[fetch_pick];
+        fetch_seg_q   <= seg_q[fetch_pick];
+        fetch_part_q  <= fetch_pick;
+      end
+    end
+  end
+
+  // Flush barrier
+  logic flush_busy_q;
+  logic flush_done_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state_q <= F_IDLE;
+      flush_busy_q  <= 1'b0;
+      flush_done_q  <= 1'b0;
+      cfg_flush_q   <= '0;
+    end else begin
+      flush_done_q <= 1'b0;
+      case (flush_state_q)
+        F_IDLE: begin
+          if (flush_start) begin
+            flush_busy_q  <= 1'b1;
+            flush_state_q <= F_DRAIN;
+          end
+        end
+        F_DRAIN: begin
+          if (ingress_drained) begin
+            cfg_flush_q   <= '1;
+            flush_state_q <= F_PARTS;
+          end
+        end
+        F_PARTS: begin
+          if (flushed_q == '1)
+            flush_state_q <= F_WRITEBACK;
+        end
+        F_WRITEBACK: begin
+          if (dirty_q == '0 && !wb_busy_q && !flush_issue) begin
+            cfg_flush_q   <= '0;
+            flush_state_q <= F_END;
+          end
+        end
+        default: begin
+          if (flushed_q == '0) begin
+            flush_busy_q  <= 1'b0;
+            flush_done_q  <= 1'b1;
+            flush_state_q <= F_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign flush_busy = flush_busy_q;
+  assign flush_done = flush_done_q;
+
+  // Status and events
+  logic pages_dirty_q;
+  logic hit_event_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pages_dirty_q <= 1'b0;
+      hit_event_q   <= 1'b0;
+    end else begin
+      pages_dirty_q <= (dirty_q != '0);
+      hit_event_q   <= hit_grant;
+    end
+  end
+
+  assign pages_dirty = pages_dirty_q;
+  assign evt_hit     = hit_event_q;
+
+`ifndef SYNTHESIS
+  // Protocol checks: a message that the state does not expect is an error
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int p = 0; p < PARTS; p++)
+        if (rel_q[p])
+          assert (client_granted_q[p])
+            else $error("pg_rel from partition %0d, which holds no grant", p);
+      if (fetch_done)
+        assert (fetch_busy_q && !fetch_valid_q)
+          else $error("fetch done with no fetch open");
+      if (wb_read_done)
+        assert (wb_reading_q && !wb_valid_q)
+          else $error("write-back read done with no write-back reading");
+      if (wb_done)
+        assert (wb_busy_q && !wb_reading_q)
+          else $error("write-back response with no write-back open");
+    end
+  end
+`endif
 
 endmodule
