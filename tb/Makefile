@@ -41,7 +41,7 @@ all: $(BIN)
 	    start=$$(date +%s.%N); \
 	    $(BIN) $$args +period_ns=0.889 > $(BUILD)/run.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(tail -1 $(BUILD)/run.log); \
+	    last=$$(grep -v "^- " $(BUILD)/run.log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BUILD)/run.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    printf '%-4s %6.1f s  %s\n' $$verdict $$seconds "$$args"; \
 	    grep -E "^(ERROR|FIGURE|%Error)" $(BUILD)/run.log | head -5 | sed 's/^/       /'; \
