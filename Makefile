@@ -1,0 +1,54 @@
+# Skathi-MUB: map update batcher, mub_part and mub_top
+#
+#   make test        what CI runs (README)
+#   make model       protocol models (needs rumur; outside CI)
+#   make sim         testbench runs on the RTL with Verilator
+#   make place       both levels through placement
+#   make signoff     every level from a clean checkout to GDS, then sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+PART_RESULTS := build/flow/mub_part/results/asap7/mub_part/base
+TOP_RESULTS := build/flow/mub_top/results/asap7/mub_top/base
+
+.PHONY: test ci lock pytest bench place-part synth-top early check-floorplan \
+        model sim place signoff
+
+test: ci
+
+ci: lock pytest bench place-part synth-top early check-floorplan
+
+lock:
+	signoff lock
+
+pytest:
+	python3 -m pytest -q tests
+
+# Testbench on the RTL, with mutants once the bench passes
+bench:
+	signoff run signoff/mub_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+# Partition through placement, top through synthesis
+place-part:
+	$(MAKE) -C flow place-part
+
+synth-top:
+	$(MAKE) -C flow synth-top
+
+early:
+	signoff run signoff/mub_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_part
+	signoff run signoff/mub_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/early_top
+
+check-floorplan:
+	python3 scripts/check_floorplan.py
+
+model:
+	$(MAKE) -C protocol model
+
+sim:
+	$(MAKE) -C tb all
+
+place:
+	$(MAKE) -C flow place-part place-top
