@@ -37,10 +37,11 @@ module mub_merge (
   input  logic [127:0] mem_rdata
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
   localparam int QUEUE_DEPTH = 4;
   localparam int READ_LATENCY = 4;
   localparam int RETURN_EDGES = 6;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   typedef struct packed {
     logic        first;
@@ -199,8 +200,8 @@ module mub_merge (
   logic [SLOTS-1:0][7:0]         slot_word;
   logic [SLOTS-1:0][3:0]         slot_mask;
   logic [SLOTS-1:0][3:0][31:0]   slot_data;
-  logic [RETURN_EDGES:0][1:0]    read_slot;
-  logic [1:0]                    return_slot;
+  logic [RETURN_EDGES-1:0][SLOT_BITS-1:0] read_slot;
+  logic [SLOTS-1:0]              return_hot;
   logic                          returning;
 
   // head record against the slots
@@ -208,7 +209,7 @@ module mub_merge (
   logic [SLOTS-1:0] word_match;
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] free_slot;
-  logic [1:0]       free_index;
+  logic [SLOT_BITS-1:0] free_index;
   logic             same_word;
   logic             combine;
   logic             allocate;
@@ -220,15 +221,22 @@ module mub_merge (
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       word_match[s] = slot_busy[s] & (slot_word[s] == head.word);
-      hit[s] = word_match[s] & ~(returning & (return_slot == 2'(s)));
+      hit[s] = word_match[s] & ~(returning & return_hot[s]);
     end
   end
 
-  assign free_slot[0] = ~slot_busy[0];
-  assign free_slot[1] = ~slot_busy[1] & slot_busy[0];
-  assign free_slot[2] = ~slot_busy[2] & (&slot_busy[1:0]);
-  assign free_slot[3] = ~slot_busy[3] & (&slot_busy[2:0]);
-  assign free_index = free_slot[1] ? 2'd1 : free_slot[2] ? 2'd2 : free_slot[3] ? 2'd3 : 2'd0;
+  // lowest free slot
+  always_comb begin
+    free_slot = '0;
+    free_index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (~slot_busy[s]) begin
+        free_slot = '0;
+        free_slot[s] = 1'b1;
+        free_index = SLOT_BITS'(s);
+      end
+    end
+  end
 
   // A record whose word returns in this cycle waits one cycle and reads again,
   // because its lane would miss the write data formed this cycle.
@@ -238,14 +246,15 @@ module mub_merge (
   assign consumed = combine | allocate;
 
   // The port returns no tag, so the slot of each read rides along a delay line
-  // that matches the six edges from mem_req to the mem read data register.
+  // that matches the six edges from mem_req to the mem read data register. The
+  // last stage is one-hot to keep the decode off the combine path.
   always_ff @(posedge clk) begin
     read_slot[0] <= free_index;
-    for (int stage = 1; stage <= RETURN_EDGES; stage++)
+    for (int stage = 1; stage < RETURN_EDGES; stage++)
       read_slot[stage] <= read_slot[stage-1];
+    for (int slot = 0; slot < SLOTS; slot++)
+      return_hot[slot] <= (read_slot[RETURN_EDGES-1] == SLOT_BITS'(slot));
   end
-
-  assign return_slot = read_slot[RETURN_EDGES];
   assign returning = rvalid_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -254,7 +263,7 @@ module mub_merge (
         slot_busy[s] <= 1'b0;
       else if (allocate & free_slot[s])
         slot_busy[s] <= 1'b1;
-      else if (returning & (return_slot == 2'(s)))
+      else if (returning & return_hot[s])
         slot_busy[s] <= 1'b0;
     end
 
@@ -280,8 +289,18 @@ module mub_merge (
   logic [3:0][31:0]  return_lanes;
   logic [127:0]      merged;
 
-  assign return_mask = slot_mask[return_slot];
-  assign return_lanes = slot_data[return_slot];
+  logic [7:0]        return_word;
+
+  always_comb begin
+    return_mask = '0;
+    return_lanes = '0;
+    return_word = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      return_mask = return_mask | (slot_mask[slot] & {4{return_hot[slot]}});
+      return_lanes = return_lanes | (slot_data[slot] & {128{return_hot[slot]}});
+      return_word = return_word | (slot_word[slot] & {8{return_hot[slot]}});
+    end
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_merged
     assign merged[32*lane +: 32] = return_mask[lane] ? return_lanes[lane] : rdata_q[32*lane +: 32];
@@ -298,7 +317,7 @@ module mub_merge (
   end
 
   always_ff @(posedge clk) begin
-    mem_addr <= returning ? slot_word[return_slot] : head.word;
+    mem_addr <= returning ? return_word : head.word;
     mem_wdata <= merged;
   end
 
@@ -308,7 +327,7 @@ module mub_merge (
   logic wrote;
 
   assign segment_done = (phase == MERGE) & ~consumed & ((records_taken == length) | (head_valid & ~in_page));
-  assign table_drained = (slot_busy & ~({SLOTS{returning}} & (4'b0001 << return_slot))) == '0;
+  assign table_drained = (slot_busy & ~({SLOTS{returning}} & return_hot)) == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -383,7 +402,7 @@ module mub_merge (
   end
 
   // reads return only to busy slots, and words leave only while a page is owned
-  assert property (@(posedge clk) disable iff (reset) ~returning | slot_busy[return_slot]);
+  assert property (@(posedge clk) disable iff (reset) ~returning | (|(slot_busy & return_hot)));
   assert property (@(posedge clk) disable iff (reset) ~mem_req | (phase == MERGE) | pg_rel);
 
 endmodule
