@@ -6,8 +6,7 @@
 // start with a prefix sum. The batch closes at 512 records, after cfg_timeout
 // cycles without a new record, or on a flush request.
 module mub_fill #(
-  parameter int BUCKETS = 64,
-  parameter int DIGIT_BITS = $clog2(BUCKETS)
+  parameter int BUCKETS = 64
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -34,6 +33,7 @@ module mub_fill #(
   output logic [BUCKETS-1:0][9:0] bucket_counts
 );
 
+  localparam int DIGIT_BITS = $clog2(BUCKETS);
   localparam logic [9:0] BATCH_RECORDS = 10'd512;
 
   // port registers

@@ -1,12 +1,11 @@
 // Read-merge-write of a sorted batch into the cached map pages.
 //
-// Records come out of the merge buffer in segment order into a short queue
-// and a head register. For each segment we request the page, and then every
-// record either combines into the in-flight slot that holds its word or opens
-// a slot and reads the word. A word's write is issued at the edge after its
-// read data arrives, with the pending lanes laid over the data, and that frees
-// the slot. The page is released in the cycle of its last write at the
-// earliest, once every record of the segment has been taken.
+// Records leave the merge buffer in segment order through a short queue into
+// a head register. For each segment we request the page, and every record then
+// either combines into the in-flight slot that holds its word or opens a slot
+// and reads the word. A word is written at the edge after its read data
+// arrives, with the pending lanes laid over it, and the page is released with
+// its last write at the earliest.
 module mub_merge (
   input  logic         clk,
   input  logic         reset,
@@ -196,24 +195,24 @@ module mub_merge (
   end
 
   // in-flight slots
-  logic [SLOTS-1:0]              slot_busy;
-  logic [SLOTS-1:0][7:0]         slot_word;
-  logic [SLOTS-1:0][3:0]         slot_mask;
-  logic [SLOTS-1:0][3:0][31:0]   slot_data;
+  logic [SLOTS-1:0]                       slot_busy;
+  logic [SLOTS-1:0][7:0]                  slot_word;
+  logic [SLOTS-1:0][3:0]                  slot_mask;
+  logic [SLOTS-1:0][3:0][31:0]            slot_data;
   logic [RETURN_EDGES-1:0][SLOT_BITS-1:0] read_slot;
-  logic [SLOTS-1:0]              return_hot;
-  logic                          returning;
+  logic [SLOTS-1:0]                       return_hot;
+  logic                                   returning;
 
   // head record against the slots
-  logic             in_page;
-  logic [SLOTS-1:0] word_match;
-  logic [SLOTS-1:0] hit;
-  logic [SLOTS-1:0] free_slot;
+  logic                 in_page;
+  logic [SLOTS-1:0]     word_match;
+  logic [SLOTS-1:0]     hit;
+  logic [SLOTS-1:0]     free_slot;
   logic [SLOT_BITS-1:0] free_index;
-  logic             same_word;
-  logic             combine;
-  logic             allocate;
-  logic [3:0]       head_lane_hot;
+  logic                 same_word;
+  logic                 combine;
+  logic                 allocate;
+  logic [3:0]           head_lane_hot;
 
   assign in_page = (phase == MERGE) & head_valid & (~head.first | head_requested);
   assign head_lane_hot = 4'b0001 << head.lane;
@@ -255,6 +254,7 @@ module mub_merge (
     for (int slot = 0; slot < SLOTS; slot++)
       return_hot[slot] <= (read_slot[RETURN_EDGES-1] == SLOT_BITS'(slot));
   end
+
   assign returning = rvalid_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -285,11 +285,10 @@ module mub_merge (
   end
 
   // word requests: a returned word's write first, else the head record's read
-  logic [3:0]        return_mask;
-  logic [3:0][31:0]  return_lanes;
-  logic [127:0]      merged;
-
-  logic [7:0]        return_word;
+  logic [3:0]       return_mask;
+  logic [3:0][31:0] return_lanes;
+  logic [7:0]       return_word;
+  logic [127:0]     merged;
 
   always_comb begin
     return_mask = '0;

@@ -7,9 +7,7 @@
 // roles after every pass, and the first pass starts from the counts that the
 // fill took.
 module mub_sort #(
-  parameter int BUCKETS = 64,
-  parameter int DIGIT_BITS = $clog2(BUCKETS),
-  parameter int PASSES = (18 + DIGIT_BITS - 1) / DIGIT_BITS
+  parameter int BUCKETS = 64
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -32,6 +30,8 @@ module mub_sort #(
   output logic [63:0]             write_data
 );
 
+  localparam int DIGIT_BITS = $clog2(BUCKETS);
+  localparam int PASSES = (18 + DIGIT_BITS - 1) / DIGIT_BITS;
   localparam int PASS_BITS = $clog2(PASSES);
   localparam int READ_LATENCY = 4;
   localparam int KEY_BITS = PASSES * DIGIT_BITS;
