@@ -79,7 +79,8 @@
   "model": "model/mub_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mub_part"
   ],
   "platform": "asap7",
   "flow": {

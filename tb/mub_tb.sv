@@ -994,8 +994,8 @@ module mub_tb;
     u_bus.rng = 32'h0D0A_0B0C ^ (seed * 32'h27D4_EB2F);
     u_mem.seed = 32'h5EED_0000 + seed;
     pclk_offset_ns = 1.337 + 0.173 * (seed % 7);
-    high_ps = longint'(period_ns * 1000.0 + 0.5) / 2;
-    low_ps = longint'(period_ns * 1000.0 + 0.5) - high_ps;
+    high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
 
     fork
       forever begin
