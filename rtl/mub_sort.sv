@@ -45,27 +45,26 @@ module mub_sort #(
   logic [9:0]           running_sum;
   logic [9:0]           reads_issued;
   logic [9:0]           records_written;
+  logic                 reads_done;
+  logic                 writes_done;
 
   logic [BUCKETS-1:0][9:0] offsets;
   logic [BUCKETS-1:0][9:0] next_counts;
 
   // read pipeline
-  logic [READ_LATENCY-1:0] read_pending;
+  logic [READ_LATENCY-2:0] read_pending;
   logic [63:0]             record;
-  logic                    record_valid;
 
   always_ff @(posedge clk) begin
     if (reset)
       read_pending <= '0;
     else
-      read_pending <= {read_pending[READ_LATENCY-2:0], read_request};
+      read_pending <= {read_pending[READ_LATENCY-3:0], read_request};
   end
 
   always_ff @(posedge clk) begin
     record <= read_data;
   end
-
-  assign record_valid = read_pending[READ_LATENCY-1];
 
   // digit select, one register ahead of the scatter
   logic [KEY_BITS-1:0]   key;
@@ -105,7 +104,18 @@ module mub_sort #(
 
   assign load_fill = start;
   assign prefix_step = prefixing;
-  assign scatter_step = scattering & record_valid;
+
+  // The scatter step and the load of the next counts fan out to every bucket,
+  // so both come straight from registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scatter_step <= 1'b0;
+      load_next <= 1'b0;
+    end else begin
+      scatter_step <= scattering & read_pending[READ_LATENCY-2];
+      load_next <= scattering & writes_done & ~last_pass;
+    end
+  end
 
   // one-hot select keeps the fanout of each select bit at one bucket
   always_comb begin
@@ -146,12 +156,8 @@ module mub_sort #(
   end
 
   // pass sequence
-  logic reads_done;
-  logic writes_done;
-
   assign reads_done = (reads_issued == length);
   assign writes_done = (records_written == length);
-  assign load_next = draining & ~last_pass;
 
   always_ff @(posedge clk) begin
     if (reset) begin
