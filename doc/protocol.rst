@@ -150,11 +150,156 @@ because the write data was formed from the pending lanes of the cycle before.
 A release that waits for the next page's first record never happens at the
 end of a batch, so a flush never completes.
 
+Page cache (``cache.m``)
+------------------------
+
+The second model is a message model of the page protocol as the architecture
+plan describes it (section Top, its paragraphs on the cache protocol, the
+ordering rules, flush and errors). Partitions raise ``pg_req`` with a
+segment, take ``pg_gnt``, write and send ``pg_rel`` with ``pg_dirty``. The
+cache keeps the tags, the dirty bits and the owner of every bank (nobody, a
+partition or the AXI engine). The engine holds at most one fetch and one
+write-back, so it can own two banks at once, and it writes fetch beats and
+reads write-back beats by bank index. The AXI slave writes W beats to DRAM at
+any time before it sends B and reads DRAM for each R beat when it sends it,
+because AXI does not order a read after a write. One flush and one error
+response (on any R beat or B) can happen at any point.
+
+A partition's word writes and its ``pg_rel`` pass through registers of the same
+depth, so the model sends them on one ordered path. The cache acts on
+``pg_rel`` when it reaches the head of that path, that is after the last write
+has been captured by the bank input register. This is the effect of decisions
+6 and 7 of the merge model, which checks the cycles.
+
+============================  ======  ======
+size                          model   design
+============================  ======  ======
+partitions                    2       4
+banks                         2       8
+segments                      3       2^18
+words per page                2       256
+sessions of partition 0, 1    3, 2    unbounded
+writes per session            0 or 1  up to 512
+versions of a word            3       any
+flushes, error responses      1, 1    any
+============================  ======  ======
+
+Two banks and three segments are the fewest at which a miss needs a victim
+while the other bank is busy, and partition 0 (segments 0 and 2) can evict its
+own dirty page and fetch it again. Three sessions for both partitions take
+23 million states and about 6 minutes, over the limit, so partition 1 has two.
+
+The checks are:
+
+* ownership: a partition owns at most one bank, a page is cached in at most
+  one bank, every partition write finds the bank its partition owns, the
+  engine reads and writes only banks it owns and owns no more than its one
+  fetch and one write-back need, and ``pg_rel`` comes only from a partition
+  that holds a grant;
+* data: at every grant the bank holds the last write of every word of the
+  page, and at the end of a flush every page in DRAM and every cached bank
+  holds the last write;
+* messages: ``pg_gnt`` to a partition that is not waiting, an R beat with no
+  fetch open and a B with no write-back open are errors;
+* deadlock: from every reachable state, every session and the flush can
+  complete, or the engine has reported an error with no burst open.
+
+======  =================  =========  ==========
+run     states             time, s    result
+======  =================  =========  ==========
+design  7,903,249          110        no error
+======  =================  =========  ==========
+
+Decisions for the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+#. A request is a hit when a valid tag holds its segment. It is granted when
+   that bank has no owner. A hit on a bank that a flush write-back is reading
+   out waits until the read-out ends.
+#. A request is a miss when no valid tag holds its segment. Its victim is a
+   bank with no owner (no partition, no fetch, no write-back), chosen by LRU
+   among those. A dirty victim is taken only while no write-back is open and
+   no error has been seen. Otherwise the cache waits for one, or takes a
+   clean idle bank. A bank that a partition owns is never a victim.
+#. When the victim is taken, its tag is cleared and the engine becomes its
+   owner. If it is dirty, its dirty bit is cleared and the write-back (AW)
+   starts at once. From then on, a request for the victim's old segment is a
+   miss.
+#. The AR of a fetch is issued when no other fetch is open, no error has been
+   seen, the victim's last word has been read out for the W channel, and no
+   write-back of the same segment is waiting for its B.
+#. A fetch is done when its last beat is written into the bank. The tag then
+   becomes valid, the partition becomes the owner and ``pg_gnt`` is sent.
+#. A release clears the owner and ORs ``pg_dirty`` into the bank's dirty bit.
+#. The bank of a flush write-back returns to no owner when its last word has
+   been read out, before B. The bank of an eviction stays with the engine
+   until the fetch into it is done.
+#. While a flush drains, misses are still served, with evictions and their
+   write-backs, because the partitions must merge the records they hold.
+   Once every partition reports ``sts_flushed``, the cache writes back every
+   dirty bank, one at a time, and the flush ends at the last B.
+#. After an error response the engine issues no AW or AR, takes every R beat
+   still owed (writing it into the bank, without a grant), sends every W beat
+   still owed and takes every B, and reports the error when no burst is open.
+   Hits are still granted. A miss waits until ``rst_n``, and so does a flush.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model has no cycles. It does not model the word path of the engine, so
+the hand-over of a fetched bank to a partition is atomic here, and its timing
+is checked by the merge model (decision 8 there). LRU is replaced by any idle
+bank, which includes every choice LRU can make. Reads by partitions, the
+record path, ``rst_n`` and ``presetn``, parity errors and MAP_BASE are not
+modelled. A write-back whose page is written again before its B cannot occur
+here, because a partition writes only a page it owns.
+
+Findings
+~~~~~~~~
+
+The model passes as written above. Each variant below breaks one rule and is
+caught.
+
+=======  ==========================================================  =========================================
+variant  change                                                      caught by
+=======  ==========================================================  =========================================
+1        the cache acts on ``pg_rel`` before the last write is       partition write finds no bank it owns
+         captured
+2        the AR of a fetch goes before the victim is read out        write-back reads a bank the engine no
+                                                                     longer owns
+3        a fetch does not wait for the B of a write-back of its      grant of a page that lacks its last write
+         segment
+4        a fetch beat is written into every bank the engine owns     grant of a page that lacks its last write
+5        ``pg_dirty`` is ignored                                     flush ends with a page that lacks its
+                                                                     last write
+6        a flush ends at the read-out of its last write-back         flush ends with a page that lacks its
+                                                                     last write
+7        an error response closes the open bursts at once            R beat with no fetch open
+8        the victim may be a bank that a partition owns              partition write finds no bank it owns
+9        no victim is taken for a miss while a flush drains          liveness: the flush never completes
+=======  ==========================================================  =========================================
+
+Variant 9 is the one that the plan does not settle. A flush that stops misses
+along with new bursts deadlocks as soon as a partition still holds records for
+a page that is not cached.
+
+Checks not seen failing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every property above has been seen to fail on a known-bad variant except
+these, which no variant has triggered: in the merge model, "partition owns two
+banks", "two banks return to one partition" and "read data returned to a free
+slot"; in the cache model, "a partition owns at most one bank", "a page is
+cached in at most one bank", "the engine holds at most one fetch and one
+write-back", ``pg_gnt`` to a partition that is not waiting, a B with no
+write-back open, and a fetch into a bank the engine does not own.
+
 Directed tests
 --------------
 
-Each counterexample is a directed test case for the top testbench. Each test
-checks the DRAM copy of every page written back against the scoreboard.
+Each counterexample is a directed test case for the top testbench. The M
+cases come from the merge model and the C cases from the cache model. Each
+test checks the DRAM copy of every page written back against the scoreboard.
 
 M1
   One segment, resident, with a batch whose records all fall in one word,
@@ -186,3 +331,40 @@ M7
   After reset, records for segment 0, whose number equals the reset value of
   the tags. The page must be fetched, and entries that no record updates must
   keep their DRAM values after a write-back.
+C1
+  One record for a page, a release, and at once another batch with one record
+  for the same page, so that the second grant follows the first release
+  closely. Both records must reach DRAM after a flush.
+C2
+  A miss whose victim is dirty, with the W channel slow (WREADY every fourth
+  cycle) and R beats arriving at full rate as soon as AR is accepted. The AR
+  must come only after the 256th W beat has been read out, and both pages
+  must match the scoreboard. This is the test for finding R3.
+C3
+  A page written and evicted, and then requested again while its B is held
+  back by the slave. The fetch must not be issued before B, and the data
+  granted must contain the earlier writes. The slave must return R data
+  from before the write when it can, to expose a fetch issued too early.
+C4
+  A fetch into one bank while another bank is being written back, with R
+  and W beats interleaved. The written-back page and the fetched page must
+  both match the scoreboard. This is the test for finding R2 (see also M5).
+C5
+  Records to a page that is never evicted, then a flush. The page must be
+  written back by the flush.
+C6
+  A flush whose last write-back gets its B late. FLUSH_DONE and
+  ``upd_ready`` must not rise before that B.
+C7
+  An error response on an early R beat of a fetch while a write-back is
+  open. The master must keep RREADY for the rest of the 256 beats, send every
+  W beat it owes and take B, and set ``IRQ_STATUS.AXI`` only then. No AR or
+  AW may follow.
+C8
+  Every bank holding a page, one partition merging a long batch in its bank,
+  and a miss from another partition. The victim must be an idle bank, and
+  the owned bank must not change owner until its release.
+C9
+  A flush while a partition still holds records for a page that is not
+  cached, with every bank clean or dirty in turn. The miss must be served
+  during the flush, and the flush must complete.

@@ -5,8 +5,9 @@ THREADS ?= 2
 TIME_LIMIT ?= 300
 export THREADS TIME_LIMIT
 
-MODELS := merge
+MODELS := merge cache
 MERGE_FAULTS := 1 2 3 4 5 6 7 8
+CACHE_FAULTS := 1 2 3 4 5 6 7 8 9
 
 # Each verifier already uses THREADS threads.
 .NOTPARALLEL:
@@ -22,4 +23,8 @@ model-faults:
 	@for fault in $(MERGE_FAULTS); do \
 	  ./run_model.sh merge $$fault $(BUILD); \
 	  test $$? -eq 1 || { echo "merge fault $$fault was not caught"; exit 1; }; \
+	done
+	@for fault in $(CACHE_FAULTS); do \
+	  ./run_model.sh cache $$fault $(BUILD); \
+	  test $$? -eq 1 || { echo "cache fault $$fault was not caught"; exit 1; }; \
 	done

@@ -13,8 +13,8 @@ name=${model}_fault${fault}
 
 # model with the requested fault switched in
 mkdir -p "$build" || exit 2
-sed "s/^  FAULT   : 0;/  FAULT   : ${fault};/" "$source_dir/$model.m" > "$build/$name.m" || exit 2
-if ! grep -q "^  FAULT   : ${fault};" "$build/$name.m"; then
+sed "s/^\( *FAULT *:\) 0;/\1 ${fault};/" "$source_dir/$model.m" > "$build/$name.m" || exit 2
+if ! grep -q "^ *FAULT *: ${fault};" "$build/$name.m"; then
   echo "$name: $model.m has no FAULT constant"
   exit 2
 fi
@@ -40,7 +40,10 @@ if [ $status -eq 124 ]; then
   exit 2
 fi
 if grep -q "error(s) found" "$build/$name.log"; then
-  message=$(grep -m1 -E "Assertion failed|invariant .* failed|liveness property .* violated|read of undefined" "$build/$name.log")
+  message=$(awk '/error trace for the error/ { found = 1; next } found && NF { print; exit }' "$build/$name.log")
+  if [ -z "$message" ]; then
+    message=$(grep -m1 "liveness property .* violated" "$build/$name.log")
+  fi
   echo "$name: error found after ${elapsed} s:$message"
   echo "$name: trace in $build/$name.log"
   exit 1
