@@ -132,7 +132,7 @@ variant  change                                                      caught by
 =======  ==========================================================  =========================================
 1        ``pg_rel`` one cycle before the last write is in            partition request finds no bank it owns
          ``mem_req``
-2        record combines into the slot whose data returns in that   write-back reads a stale word
+2        record combines into the slot whose data returns in that    write-back reads a stale word
          cycle
 3        a word is read again while its slot waits for data          write-back reads a stale word
 4        fetch done when the last beat enters the engine request     engine request finds a bank it does not own
