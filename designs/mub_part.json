@@ -61,7 +61,8 @@
       "+test=axi_error +seed=5",
       "+test=flush",
       "+test=apb +seed=3",
-      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset +seed=4",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/interface.rst",

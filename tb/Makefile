@@ -1,6 +1,4 @@
-# Top-level testbench on Verilator, with the file list and runs of designs/mub_top.json
-#   make -C tb sim TEST=workload [SEED=1] [PLUSARGS=...]
-#   make -C tb all
+# Top-level testbench on Verilator, with the files and runs of designs/mub_top.json
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/tb
