@@ -160,27 +160,56 @@ module mub_axi #(
   assign evt_miss      = ar_event_q;
 
   // Read data channel
-  // Every beat is written into the bank in the cycle after it is taken, so
-  // rready needs no look at the bank port.
-  logic       rready_q;
-  logic [7:0] beat_q;
-  logic       beat_take;
-  logic       beat_error;
+  // R beats are registered as they arrive and written into the bank from
+  // that register in the next cycle, so rready needs no look at the bank
+  // port. Accepted beats and written beats are counted apart.
+  logic         rready_q;
+  logic [7:0]   accepted_q;
+  logic         beat_valid_q;
+  logic [127:0] beat_data_q;
+  logic [1:0]   beat_resp_q;
+  logic [7:0]   beat_q;
+  logic         accept;
+  logic         beat_take;
+  logic         beat_error;
 
-  assign beat_take  = m_axi_rvalid & rready_q;
-  assign beat_error = beat_take & m_axi_rresp[1];
+  assign accept = m_axi_rvalid & rready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rready_q <= 1'b0;
-      beat_q   <= '0;
+      rready_q   <= 1'b0;
+      accepted_q <= '0;
     end else if (fetch_take) begin
-      rready_q <= 1'b1;
-      beat_q   <= '0;
-    end else if (beat_take) begin
-      rready_q <= (beat_q != 8'd255);
-      beat_q   <= beat_q + 8'd1;
+      rready_q   <= 1'b1;
+      accepted_q <= '0;
+    end else if (accept) begin
+      rready_q   <= (accepted_q != 8'd255);
+      accepted_q <= accepted_q + 8'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beat_valid_q <= 1'b0;
+    else
+      beat_valid_q <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data_q <= m_axi_rdata;
+    beat_resp_q <= m_axi_rresp;
+  end
+
+  assign beat_take  = beat_valid_q;
+  assign beat_error = beat_valid_q & beat_resp_q[1];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beat_q <= '0;
+    else if (fetch_take)
+      beat_q <= '0;
+    else if (beat_take)
+      beat_q <= beat_q + 8'd1;
   end
 
   assign m_axi_rready = rready_q;
@@ -277,7 +306,7 @@ module mub_axi #(
     eng_bank_q  <= beat_take ? fetch_bank_q : wb_bank_q;
     eng_addr_q  <= beat_take ? beat_q : read_addr_q;
     eng_last_q  <= beat_take ? (beat_q == 8'd255) : (read_addr_q == 8'd255);
-    eng_wdata_q <= m_axi_rdata;
+    eng_wdata_q <= beat_data_q;
   end
 
   assign eng_req   = eng_req_q;
@@ -345,31 +374,53 @@ module mub_axi #(
   end
 
   // Write data channel
+  // A skid register behind the W output register takes a beat when wready is
+  // low, so the buffer pop depends on registers only and wready drives just
+  // the two output registers. This keeps the port's input budget.
   logic         wvalid_q;
   logic [127:0] wdata_q;
   logic         wlast_q;
+  logic         skid_valid_q;
+  logic [127:0] skid_data_q;
+  logic         skid_last_q;
   logic [7:0]   w_beat_q;
+  logic [127:0] pop_data;
+  logic         pop_last;
+  logic         w_take;
 
-  assign buffer_pop = (buffer_count_q != '0) & (~wvalid_q | m_axi_wready);
+  assign buffer_pop = (buffer_count_q != '0) & ~skid_valid_q;
+  assign pop_data   = buffer_q[read_index_q];
+  assign pop_last   = (w_beat_q == 8'd255);
+  assign w_take     = wvalid_q & m_axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      w_beat_q <= '0;
+    else if (buffer_pop)
+      w_beat_q <= w_beat_q + 8'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wvalid_q <= 1'b0;
-      wlast_q  <= 1'b0;
-      w_beat_q <= '0;
+      wvalid_q     <= 1'b0;
+      wlast_q      <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q  <= 1'b0;
+    end else if (!wvalid_q || w_take) begin
+      wvalid_q     <= skid_valid_q | buffer_pop;
+      wlast_q      <= skid_valid_q ? skid_last_q : (buffer_pop & pop_last);
+      skid_valid_q <= 1'b0;
     end else if (buffer_pop) begin
-      wvalid_q <= 1'b1;
-      wlast_q  <= (w_beat_q == 8'd255);
-      w_beat_q <= w_beat_q + 8'd1;
-    end else if (m_axi_wready) begin
-      wvalid_q <= 1'b0;
-      wlast_q  <= 1'b0;
+      skid_valid_q <= 1'b1;
+      skid_last_q  <= pop_last;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!wvalid_q || w_take)
+      wdata_q <= skid_valid_q ? skid_data_q : pop_data;
     if (buffer_pop)
-      wdata_q <= buffer_q[read_index_q];
+      skid_data_q <= pop_data;
   end
 
   assign m_axi_wvalid = wvalid_q;
@@ -423,7 +474,7 @@ module mub_axi #(
       if (!halt_q && beat_error) begin
         halt_q        <= 1'b1;
         error_seg_q   <= fetch_seg_q;
-        error_resp_q  <= m_axi_rresp;
+        error_resp_q  <= beat_resp_q;
         error_write_q <= 1'b0;
       end else if (!halt_q && response_error) begin
         halt_q        <= 1'b1;

@@ -78,6 +78,8 @@ module mub_cache (
   localparam int OWNERS = 5;
   localparam int ENGINE = 4;
 
+  localparam logic [OWNERS-1:0] OWNER_ENGINE = OWNERS'(1) << ENGINE;
+
   // Corridor registers of the page ports, 0 NW, 1 NE, 2 SW, 3 SE
   logic [PARTS-1:0] req_q;
   logic [17:0]      seg_q [PARTS];
@@ -158,23 +160,24 @@ module mub_cache (
     end
   end
 
-  // Flush candidate: a clean-able page that nobody owns
+  // Flush candidate: a dirty page that nobody owns
   logic [BANKS-1:0] flush_candidate;
-  logic [2:0]       flush_bank;
+  logic [2:0]       flush_bank_d;
 
   assign flush_candidate = valid_q & dirty_q & idle;
 
   always_comb begin
-    flush_bank = '0;
+    flush_bank_d = '0;
     for (int b = BANKS - 1; b >= 0; b--)
       if (flush_candidate[b])
-        flush_bank = 3'(b);
+        flush_bank_d = 3'(b);
   end
 
   // Sequencer state
   localparam logic [1:0] S_SELECT  = 2'd0;
   localparam logic [1:0] S_COMPARE = 2'd1;
   localparam logic [1:0] S_ACT     = 2'd2;
+  localparam logic [1:0] S_FLUSH   = 2'd3;
 
   localparam logic [2:0] F_IDLE      = 3'd0;
   localparam logic [2:0] F_DRAIN     = 3'd1;
@@ -185,10 +188,24 @@ module mub_cache (
   logic [1:0]       state_q;
   logic [2:0]       flush_state_q;
   logic [1:0]       turn_q;
+  logic [2:0]       flush_bank_q;
+  logic [BANKS-1:0] flush_onehot_q;
   logic [1:0]       look_part_q;
+  logic [PARTS-1:0] look_onehot_q;
   logic [17:0]      look_seg_q;
   logic [BANKS-1:0] hit_q;
   logic [BANKS-1:0] victim_q;
+  logic             hit_idle_q;
+  logic             victim_dirty_q;
+  logic             miss_room_q;
+
+  // Tag compare
+  logic [BANKS-1:0] hit_d;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      hit_d[b] = valid_q[b] && (tag_q[b] == look_seg_q);
+  end
 
   // Round-robin pick among waiting partitions
   logic [PARTS-1:0] waiting;
@@ -224,17 +241,19 @@ module mub_cache (
   end
 
   // Engine channels as seen from here
-  logic        fetch_valid_q;
-  logic [2:0]  fetch_bank_q;
-  logic [17:0] fetch_seg_q;
-  logic [1:0]  fetch_part_q;
-  logic        fetch_busy_q;
-  logic        wb_valid_q;
-  logic [2:0]  wb_bank_q;
-  logic [17:0] wb_seg_q;
-  logic        wb_busy_q;
-  logic        wb_reading_q;
-  logic        wb_flush_q;
+  logic             fetch_valid_q;
+  logic [2:0]       fetch_bank_q;
+  logic [17:0]      fetch_seg_q;
+  logic [BANKS-1:0] fetch_onehot_q;
+  logic [PARTS-1:0] fetch_part_onehot_q;
+  logic             fetch_busy_q;
+  logic             wb_valid_q;
+  logic [2:0]       wb_bank_q;
+  logic [BANKS-1:0] wb_onehot_q;
+  logic [17:0]      wb_seg_q;
+  logic             wb_busy_q;
+  logic             wb_reading_q;
+  logic             wb_flush_q;
 
   assign fetch_valid = fetch_valid_q;
   assign fetch_bank  = fetch_bank_q;
@@ -244,20 +263,32 @@ module mub_cache (
   assign wb_seg      = wb_seg_q;
 
   // Fetch pick: a miss whose victim is read out and whose segment has no
-  // write-back waiting for its B response
-  logic [PARTS-1:0] fetch_eligible;
+  // write-back waiting for its B response. Eligibility is registered, and
+  // only the miss flag is taken live, because a waiting miss can only gain
+  // eligibility while it waits.
+  logic [PARTS-1:0] fetch_eligible_q;
+  logic [PARTS-1:0] fetch_ready_parts;
   logic             fetch_pick_valid;
   logic [1:0]       fetch_pick;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_eligible_q <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++)
+        fetch_eligible_q[p] <= client_miss_q[p]
+                             & ~(wb_reading_q & (wb_bank_q == client_bank_q[p]))
+                             & ~(wb_busy_q & (wb_seg_q == seg_q[p]));
+    end
+  end
+
+  assign fetch_ready_parts = fetch_eligible_q & client_miss_q;
+
   always_comb begin
-    for (int p = 0; p < PARTS; p++)
-      fetch_eligible[p] = client_miss_q[p]
-                        & ~(wb_reading_q & (wb_bank_q == client_bank_q[p]))
-                        & ~(wb_busy_q & (wb_seg_q == seg_q[p]));
     fetch_pick_valid = 1'b0;
     fetch_pick       = '0;
     for (int p = PARTS - 1; p >= 0; p--) begin
-      if (fetch_eligible[p]) begin
+      if (fetch_ready_parts[p]) begin
         fetch_pick_valid = 1'b1;
         fetch_pick       = 2'(p);
       end
@@ -268,45 +299,80 @@ module mub_cache (
   logic       hit_grant;
   logic       miss_claim;
   logic       claim_dirty;
+  logic       flush_start_pick;
   logic       flush_issue;
   logic       fetch_issue;
   logic       touch;
   logic [2:0] touch_bank;
 
-  assign hit_grant   = (state_q == S_ACT) && (hit_q != '0) && idle[hit_bank] && !fetch_done;
-  assign claim_dirty = dirty_q[victim_bank];
+  assign hit_grant   = (state_q == S_ACT) && (hit_q != '0) && hit_idle_q && !fetch_done;
+  assign claim_dirty = victim_dirty_q;
   assign miss_claim  = (state_q == S_ACT) && (hit_q == '0) && (victim_q != '0)
-                     && (misses_open < 3'd2) && !err_halt && !(claim_dirty && wb_busy_q);
-  assign flush_issue = (state_q == S_SELECT) && (flush_state_q == F_WRITEBACK)
-                     && (flush_candidate != '0) && !wb_busy_q && !err_halt;
+                     && miss_room_q && !err_halt && !(claim_dirty && wb_busy_q);
+  assign flush_start_pick = (state_q == S_SELECT) && (flush_state_q == F_WRITEBACK)
+                          && (flush_candidate != '0) && !wb_busy_q;
+  assign flush_issue      = (state_q == S_FLUSH) && !err_halt;
   assign fetch_issue = !fetch_busy_q && fetch_pick_valid && !err_halt;
   assign touch       = fetch_done || hit_grant;
   assign touch_bank  = fetch_done ? fetch_bank_q : hit_bank;
+
+  // The LRU update lags the grant by one cycle to keep it off the grant
+  // path. A bank that was just granted is owned, so it cannot be a victim
+  // before its rank is updated.
+  logic       touch_q;
+  logic [2:0] touch_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      touch_q <= 1'b0;
+    else
+      touch_q <= touch;
+  end
+
+  always_ff @(posedge clk) begin
+    touch_bank_q <= touch_bank;
+  end
 
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q     <= S_SELECT;
       turn_q      <= '0;
-      look_part_q <= '0;
-      hit_q       <= '0;
-      victim_q    <= '0;
+      look_part_q    <= '0;
+      look_onehot_q  <= '0;
+      flush_bank_q   <= '0;
+      flush_onehot_q <= '0;
+      hit_q          <= '0;
+      victim_q       <= '0;
+      hit_idle_q     <= 1'b0;
+      victim_dirty_q <= 1'b0;
+      miss_room_q    <= 1'b0;
     end else begin
       case (state_q)
         S_SELECT: begin
-          if (!flush_issue && pick_valid) begin
-            look_part_q <= pick_part;
+          if (flush_start_pick) begin
+            flush_bank_q   <= flush_bank_d;
+            flush_onehot_q <= BANKS'(1) << flush_bank_d;
+            state_q        <= S_FLUSH;
+          end else if (pick_valid) begin
+            look_part_q   <= pick_part;
+            look_onehot_q <= PARTS'(1) << pick_part;
             state_q     <= S_COMPARE;
           end
         end
         S_COMPARE: begin
-          for (int b = 0; b < BANKS; b++)
-            hit_q[b] <= valid_q[b] && (tag_q[b] == look_seg_q);
-          victim_q <= victim_d;
-          state_q  <= S_ACT;
+          hit_q          <= hit_d;
+          victim_q       <= victim_d;
+          hit_idle_q     <= ((hit_d & idle) != '0);
+          victim_dirty_q <= ((victim_d & dirty_q) != '0);
+          miss_room_q    <= (misses_open < 3'd2);
+          state_q        <= S_ACT;
+        end
+        S_ACT: begin
+          turn_q  <= look_part_q + 2'd1;
+          state_q <= S_SELECT;
         end
         default: begin
-          turn_q  <= look_part_q + 2'd1;
           state_q <= S_SELECT;
         end
       endcase
@@ -318,75 +384,106 @@ module mub_cache (
       look_seg_q <= seg_q[pick_part];
   end
 
-  // Tags, owners and clients
+  // Tags and owners. Every update is decoded from a one-hot bank mask, and a
+  // release finds its bank through the owner bits.
+  logic [BANKS-1:0] release_mask;
+  logic [BANKS-1:0] release_dirty_mask;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      release_mask[b]       = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q) != '0;
+      release_dirty_mask[b] = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q & rel_dirty_q) != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q          <= '0;
-      dirty_q          <= '0;
-      client_miss_q    <= '0;
-      client_granted_q <= '0;
-      gnt_q            <= '0;
+      valid_q <= '0;
+      dirty_q <= '0;
       for (int b = 0; b < BANKS; b++) begin
         owner_q[b] <= '0;
         rank_q[b]  <= 3'(b);
       end
     end else begin
-      gnt_q <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (release_mask[b])
+          owner_q[b] <= '0;
+        if (release_dirty_mask[b])
+          dirty_q[b] <= 1'b1;
 
-      // release
-      for (int p = 0; p < PARTS; p++) begin
-        if (rel_q[p] && client_granted_q[p]) begin
-          owner_q[client_bank_q[p]] <= '0;
-          if (rel_dirty_q[p])
-            dirty_q[client_bank_q[p]] <= 1'b1;
-          client_granted_q[p] <= 1'b0;
+        if (hit_grant && hit_q[b])
+          owner_q[b] <= {1'b0, look_onehot_q};
+
+        if (miss_claim && victim_q[b]) begin
+          valid_q[b] <= 1'b0;
+          dirty_q[b] <= 1'b0;
+          owner_q[b] <= OWNER_ENGINE;
+        end
+
+        // a flushed page stays valid
+        if (flush_issue && flush_onehot_q[b]) begin
+          dirty_q[b] <= 1'b0;
+          owner_q[b] <= OWNER_ENGINE;
+        end
+
+        if (wb_read_done && wb_flush_q && wb_onehot_q[b])
+          owner_q[b] <= '0;
+
+        // a fetched page is granted at once
+        if (fetch_done && fetch_onehot_q[b]) begin
+          valid_q[b] <= 1'b1;
+          owner_q[b] <= {1'b0, fetch_part_onehot_q};
         end
       end
 
-      // hit
-      if (hit_grant) begin
-        owner_q[hit_bank]             <= OWNERS'(1) << look_part_q;
-        client_granted_q[look_part_q] <= 1'b1;
-        client_bank_q[look_part_q]    <= hit_bank;
-        gnt_q[look_part_q]            <= 1'b1;
-      end
-
-      // miss: claim the victim for the engine
-      if (miss_claim) begin
-        valid_q[victim_bank]       <= 1'b0;
-        dirty_q[victim_bank]       <= 1'b0;
-        owner_q[victim_bank]       <= OWNERS'(1) << ENGINE;
-        client_miss_q[look_part_q] <= 1'b1;
-        client_bank_q[look_part_q] <= victim_bank;
-      end
-
-      // flush write-back keeps the page valid
-      if (flush_issue) begin
-        dirty_q[flush_bank] <= 1'b0;
-        owner_q[flush_bank] <= OWNERS'(1) << ENGINE;
-      end
-
-      // the engine is done reading a flushed bank
-      if (wb_read_done && wb_flush_q)
-        owner_q[wb_bank_q] <= '0;
-
-      // fetch done: page resident, granted at once
-      if (fetch_done) begin
-        valid_q[fetch_bank_q]          <= 1'b1;
-        tag_q[fetch_bank_q]            <= fetch_seg_q;
-        owner_q[fetch_bank_q]          <= OWNERS'(1) << fetch_part_q;
-        client_miss_q[fetch_part_q]    <= 1'b0;
-        client_granted_q[fetch_part_q] <= 1'b1;
-        gnt_q[fetch_part_q]            <= 1'b1;
-      end
-
       // LRU
-      if (touch) begin
+      if (touch_q) begin
         for (int b = 0; b < BANKS; b++) begin
-          if (3'(b) == touch_bank)
+          if (3'(b) == touch_bank_q)
             rank_q[b] <= 3'd7;
-          else if (rank_q[b] > rank_q[touch_bank])
+          else if (rank_q[b] > rank_q[touch_bank_q])
             rank_q[b] <= rank_q[b] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      if (fetch_done && fetch_onehot_q[b])
+        tag_q[b] <= fetch_seg_q;
+  end
+
+  // Clients and grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      client_miss_q    <= '0;
+      client_granted_q <= '0;
+      gnt_q            <= '0;
+      for (int p = 0; p < PARTS; p++)
+        client_bank_q[p] <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        gnt_q[p] <= 1'b0;
+
+        if (rel_q[p] && client_granted_q[p])
+          client_granted_q[p] <= 1'b0;
+
+        if (hit_grant && look_onehot_q[p]) begin
+          client_granted_q[p] <= 1'b1;
+          client_bank_q[p]    <= hit_bank;
+          gnt_q[p]            <= 1'b1;
+        end
+
+        if (miss_claim && look_onehot_q[p]) begin
+          client_miss_q[p] <= 1'b1;
+          client_bank_q[p] <= victim_bank;
+        end
+
+        if (fetch_done && fetch_part_onehot_q[p]) begin
+          client_miss_q[p]    <= 1'b0;
+          client_granted_q[p] <= 1'b1;
+          gnt_q[p]            <= 1'b1;
         end
       end
     end
@@ -400,6 +497,7 @@ module mub_cache (
       wb_reading_q <= 1'b0;
       wb_flush_q   <= 1'b0;
       wb_bank_q    <= '0;
+      wb_onehot_q  <= '0;
       wb_seg_q     <= '0;
     end else begin
       if (wb_valid_q && wb_ready)
@@ -413,8 +511,9 @@ module mub_cache (
         wb_busy_q    <= 1'b1;
         wb_reading_q <= 1'b1;
         wb_flush_q   <= flush_issue;
-        wb_bank_q    <= flush_issue ? flush_bank : victim_bank;
-        wb_seg_q     <= flush_issue ? tag_q[flush_bank] : tag_q[victim_bank];
+        wb_bank_q    <= flush_issue ? flush_bank_q : victim_bank;
+        wb_onehot_q  <= flush_issue ? flush_onehot_q : victim_q;
+        wb_seg_q     <= flush_issue ? tag_q[flush_bank_q] : tag_q[victim_bank];
       end
     end
   end
@@ -422,22 +521,24 @@ module mub_cache (
   // Fetch channel
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_valid_q <= 1'b0;
-      fetch_busy_q  <= 1'b0;
-      fetch_bank_q  <= '0;
-      fetch_seg_q   <= '0;
-      fetch_part_q  <= '0;
+      fetch_valid_q       <= 1'b0;
+      fetch_busy_q        <= 1'b0;
+      fetch_bank_q        <= '0;
+      fetch_seg_q         <= '0;
+      fetch_onehot_q      <= '0;
+      fetch_part_onehot_q <= '0;
     end else begin
       if (fetch_valid_q && fetch_ready)
         fetch_valid_q <= 1'b0;
       if (fetch_done)
         fetch_busy_q <= 1'b0;
       if (fetch_issue) begin
-        fetch_valid_q <= 1'b1;
-        fetch_busy_q  <= 1'b1;
-        fetch_bank_q  <= client_bank_q[fetch_pick];
-        fetch_seg_q   <= seg_q[fetch_pick];
-        fetch_part_q  <= fetch_pick;
+        fetch_valid_q       <= 1'b1;
+        fetch_busy_q        <= 1'b1;
+        fetch_bank_q        <= client_bank_q[fetch_pick];
+        fetch_seg_q         <= seg_q[fetch_pick];
+        fetch_onehot_q      <= BANKS'(1) << client_bank_q[fetch_pick];
+        fetch_part_onehot_q <= PARTS'(1) << fetch_pick;
       end
     end
   end
