@@ -21,8 +21,8 @@ Merge pipeline (``merge.m``)
 
 The model is one partition, cycle by cycle, with its word path to the banks as
 the architecture plan lays it out (section Merge hazard): the record register,
-the in-flight table, the six registers from ``mem_req`` to the mem read data
-register, two banks with their owner select, and enough of ``mub_cache`` and
+the in-flight table, the registers of edges 0 to 6 from ``mem_req`` to the mem
+read data register, two banks with their owner select, and enough of ``mub_cache`` and
 the AXI engine to move a bank between owners. The batch touches two pages.
 Page 0 is resident in bank 0 and is written back after its release. Page 1 is
 a miss and is fetched into bank 1 before the grant, while the engine still
@@ -41,9 +41,9 @@ pages per batch                  2       up to 512
 ===============================  ======  ======
 
 Three words and two slots are the smallest sizes at which the table fills and
-a record waits. Five records are the fewest that reach a record arriving in
-the very cycle in which its word's read data returns (scenario M2 below), on
-page 0 only.
+a record waits. A record that arrives in the very cycle in which its word's
+read data returns (scenario M2 below) needs five records on one page, so the
+model reaches it on page 0 only.
 
 The checks are:
 
@@ -61,7 +61,7 @@ The checks are:
 ======  =================  =========  ==========
 run     states             time, s    result
 ======  =================  =========  ==========
-design  1,639,368          96         no error
+design  1,639,368          95         no error
 ======  =================  =========  ==========
 
 The run used two threads. About half of the time goes to the liveness
