@@ -112,7 +112,10 @@ Parity errors. A record whose parity is wrong is not merged. The record is
 stored in ``PERR_DATA``, its sequence number (the count of records kept before
 it) in ``PERR_INDEX``, ``IRQ_STATUS.PARITY`` is set and ``upd_ready`` falls. The
 records taken after the bad one and before ``upd_ready`` falls (at most two)
-are discarded and not counted. Writing 1 to ``IRQ_STATUS.PARITY`` clears the
+are discarded and not counted. The bad record is rejected when it reaches the
+head of the ingress buffer and its partition has a credit, so the error can
+show a few cycles late while that partition is stalled. Reserved bits 61:60
+travel with the record unchanged. Writing 1 to ``IRQ_STATUS.PARITY`` clears the
 error, and ingress resumes. The FTL must then send again from the bad record
 (corrected) onwards, in the original order. The block therefore keeps exactly
 the records before the bad one, and the FTL's order is kept.
@@ -160,6 +163,11 @@ clk domain performs the access. Unmapped addresses return 0 with
 ``apb_pslverr = 1`` and change nothing. ``apb_irq`` is the OR of the bits of
 ``IRQ_STATUS`` that are set, carried to pclk by a two-flop synchronizer.
 
+``apb_pready`` rises about four to five pclk cycles after the setup phase.
+``apb_pslverr`` is 0 outside the completing cycle, and ``apb_prdata`` holds the
+last value read. A write to a read-only register is ignored without an error,
+and CMD reads 0.
+
 Registers
 ---------
 
@@ -190,6 +198,12 @@ offset  name          access  reset        fields
 0x3C    WRITEBACKS    RO      0            write-backs issued (AW transfers)
 ======  ============  ======  ===========  =============================================
 
+STATUS.AXI_ERR and IRQ_STATUS.AXI come from one sticky flag, which the AXI
+master sets once every open burst has ended; AXI_ERR_INFO reads 0 until then.
+STATUS.IDLE lags by one cycle and means that ingress is empty with every credit
+home, every partition is idle, no page is dirty and no burst is open.
+PERR_INDEX is the value of UPDATES when the bad record is rejected.
+
 Counters are 32 bits and wrap. MAP_BASE must be written before the first miss
 and again after every ``rst_n``. A write to MAP_BASE while pages are cached
 moves where later bursts go; it is meant for set-up only.
@@ -197,12 +211,16 @@ moves where later bursts go; it is meant for set-up only.
 Flush
 ~~~~~
 
-Writing CMD.FLUSH makes the flush a barrier. ``upd_ready`` falls, every record
+Writing CMD.FLUSH makes the flush a barrier. ``upd_ready`` falls about three
+edges after the clk domain performs the write, every record
 already taken is closed into a batch, sorted and merged, every dirty page is
 written back, and the flush ends when the last B response has arrived. Then
 FLUSH_BUSY falls, FLUSH_DONE is set and ``upd_ready`` rises again. Pages stay
 cached and clean. A flush with nothing to do ends after a few cycles. A write of
-CMD.FLUSH during a flush is ignored.
+CMD.FLUSH during a flush is ignored. While the partitions drain, the cache
+still serves their misses with evictions and write-backs. After an AXI error,
+hits are still granted, but a pending miss and any flush wait for ``rst_n``, so
+FLUSH_BUSY stays set.
 
 Cache behaviour seen from outside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +230,8 @@ the least recently used bank that no partition or burst is using, after that
 bank's old page has been written back if dirty. A page is written back only on
 eviction or flush. A request for a segment whose page is being written back
 (evicted) is a miss, and its fetch waits for that write-back's B response, so
-it returns the data just written.
+it returns the data just written. A request that hits a page which a flush is
+writing back is granted once the last word has been read out of the bank.
 
 Resets
 ------
@@ -228,12 +247,34 @@ presetn   the APB slave on pclk                   4 pclk        at once (reset
 
 ``rst_n`` is sampled by a two-flop synchronizer and carried, as a synchronous
 reset, through pipelines of equal depth to the top's registers and to each
-partition, so every clk register enters and leaves reset on the same edge. If
-``rst_n`` is sampled low at edge ``k``, every clk register is in reset from edge
-``k + 4``; records taken between ``k`` and ``k + 3`` are lost with the rest.
-From edge ``k + 4`` until four edges after ``rst_n`` is sampled high,
-``upd_ready``, ``m_axi_*valid``, ``m_axi_bready`` and ``m_axi_rready`` are 0.
-The AXI fabric must be reset with ``rst_n``, as AXI requires of ARESETn.
+partition, so every clk register enters and leaves reset on the same edge.
+Take ``k`` as the edge that first samples ``rst_n`` low and ``j`` as the edge
+that first samples it high again.
+
+=====================================================  ===================
+event                                                  edge
+=====================================================  ===================
+synchronizer flops                                     ``k``, ``k + 1``
+top reset stage                                        ``k + 2``
+corridor stage of each partition and its top twin      ``k + 3``
+partition input register and the top's unit stage      ``k + 4``
+upd_ready, m_axi_*valid, m_axi_bready, m_axi_rready 0  after ``k + 4``
+every clk register takes its reset value               ``k + 5`` to ``j + 4``
+upd_ready may rise                                     after ``j + 4``
+first transfer, first edge of normal operation         ``j + 5``
+=====================================================  ===================
+
+The last record that can be taken before the reset is taken at edge ``k + 4``,
+and it is lost with every other record, page and burst. The AXI fabric must be
+reset with ``rst_n``, as AXI requires of ARESETn. In ``scan_mode`` a mux
+bypasses both reset synchronizers, so the reset pins control the resets in
+test.
+
+After ``rst_n`` the first APB access is performed 15 clk cycles after the clk
+domain leaves reset. This keeps read data stable while the pclk side may still
+sample it under an acknowledge that the reset dropped, and it relies on pclk
+being no faster than 5 ns. ``presetn`` sampled low at pclk edge ``m`` resets
+the pclk registers at edge ``m + 2``.
 
 ``rst_n`` alone leaves the APB slave running. An APB access made while the clk
 domain is in reset waits with ``apb_pready = 0`` until it leaves reset, and is
@@ -289,7 +330,11 @@ Page protocol. The partition raises ``pg_req`` with ``pg_seg`` and holds both
 until it has seen ``pg_gnt``, then lowers ``pg_req``. After ``pg_gnt`` it may
 send word accesses, which reach the bank it owns. It ends with one ``pg_rel``
 pulse, with ``pg_dirty`` valid in that cycle, no earlier than the cycle in which
-its last write leaves ``mem_req``. The cache ignores a partition's ``pg_req``
+its last write is on ``mem_req``. It releases the page when the next record
+belongs to another segment and also when the batch has no more records. The
+cache changes the bank's owner no earlier than the second edge after
+``pg_rel`` reaches it, and the bank input register selects by the owner from
+before that edge, so the last write is never dropped. The cache ignores a partition's ``pg_req``
 from its grant until its release. A partition owns at most one page.
 
 Word accesses. ``mem_req`` makes one access of the owned bank. A read returns
