@@ -628,6 +628,15 @@ module mub_tb;
       fail("no write-back on eviction happened");
     if (u_mem.overlap_cycles == 0)
       fail("no fetch overlapped a write-back of another bank");
+
+    // Nine pages of one partition cycle through eight banks, and a late B keeps
+    // each write-back open while the next batch asks for the page again
+    set_segments(18'h02100, 9, 4);
+    u_mem.b_latency = 600;
+    queue_random(1600, 0);
+    run_until_drained(150000);
+    flush_and_check(1'b0, 40000);
+    check_counters();
   endtask
 
   // Random backpressure on every AXI channel and on the record stream
