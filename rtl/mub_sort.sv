@@ -117,7 +117,9 @@ module mub_sort #(
     end
   end
 
-  // one-hot select keeps the fanout of each select bit at one bucket
+  // One-hot select keeps the fanout of each select bit at one bucket. A bucket
+  // is read and incremented in the same cycle, so back-to-back records of one
+  // bucket see each other's increment without a bypass.
   always_comb begin
     selected_offset = 10'd0;
     for (int i = 0; i < BUCKETS; i++)
