@@ -305,16 +305,16 @@ module mub_cache (
   logic       touch;
   logic [2:0] touch_bank;
 
-  assign hit_grant   = (state_q == S_ACT) && (hit_q != '0) && hit_idle_q && !fetch_done;
-  assign claim_dirty = victim_dirty_q;
-  assign miss_claim  = (state_q == S_ACT) && (hit_q == '0) && (victim_q != '0)
-                     && miss_room_q && !err_halt && !(claim_dirty && wb_busy_q);
+  assign hit_grant        = (state_q == S_ACT) && (hit_q != '0) && hit_idle_q && !fetch_done;
+  assign claim_dirty      = victim_dirty_q;
+  assign miss_claim       = (state_q == S_ACT) && (hit_q == '0) && (victim_q != '0)
+                          && miss_room_q && !err_halt && !(claim_dirty && wb_busy_q);
   assign flush_start_pick = (state_q == S_SELECT) && (flush_state_q == F_WRITEBACK)
                           && (flush_candidate != '0) && !wb_busy_q;
   assign flush_issue      = (state_q == S_FLUSH) && !err_halt;
-  assign fetch_issue = !fetch_busy_q && fetch_pick_valid && !err_halt;
-  assign touch       = fetch_done || hit_grant;
-  assign touch_bank  = fetch_done ? fetch_bank_q : hit_bank;
+  assign fetch_issue      = !fetch_busy_q && fetch_pick_valid && !err_halt;
+  assign touch            = fetch_done || hit_grant;
+  assign touch_bank       = fetch_done ? fetch_bank_q : hit_bank;
 
   // The LRU update lags the grant by one cycle to keep it off the grant
   // path. A bank that was just granted is owned, so it cannot be a victim
@@ -336,8 +336,8 @@ module mub_cache (
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q     <= S_SELECT;
-      turn_q      <= '0;
+      state_q        <= S_SELECT;
+      turn_q         <= '0;
       look_part_q    <= '0;
       look_onehot_q  <= '0;
       flush_bank_q   <= '0;
@@ -357,7 +357,7 @@ module mub_cache (
           end else if (pick_valid) begin
             look_part_q   <= pick_part;
             look_onehot_q <= PARTS'(1) << pick_part;
-            state_q     <= S_COMPARE;
+            state_q       <= S_COMPARE;
           end
         end
         S_COMPARE: begin
