@@ -387,6 +387,19 @@ module mub_tb;
     rst_n_sampled <= {rst_n_sampled[RESET_EDGES-1:0], rst_n};
   end
 
+  // presetn passes a two-flop synchronizer, then no transfer may complete
+  int presetn_low_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn)
+      presetn_low_edges = 0;
+    else begin
+      presetn_low_edges++;
+      if (presetn_low_edges > 2 && apb_pready)
+        fail("apb_pready is 1 while presetn is low");
+    end
+  end
+
   // First record taken after each rst_n ends, with the driver offering throughout
   longint release_cycle = -1;
   int     first_take_latency = 0;
