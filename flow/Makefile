@@ -12,7 +12,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 PART_RTL ?= $(wildcard $(ROOT)/rtl/*.sv)
 PART_SDC ?= $(ROOT)/flow/constraints/mub_part.sdc
-TOP_RTL ?= $(PART_RTL)
+# The top sees the partition only through its abstract, whose Liberty has
+# none of the RTL's parameters.
+TOP_RTL ?= $(filter-out %/mub_part.sv,$(PART_RTL))
 TOP_SDC ?= $(ROOT)/flow/constraints/mub_top.sdc
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -72,6 +74,46 @@ $(PART)/3_place.odb: $(PART)/2_floorplan.odb $(call stamp,mub_part,place)
 synth-part: $(PART)/1_synth.odb
 floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
+
+# Top
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)
+TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl regions_top.tcl pdn_top.tcl pdn_band.tcl)
+TOP_PLACE_IN :=
+
+$(eval $(call stamp_rule,mub_top,synth,Synthesis,$(TOP_SYNTH_IN)))
+$(eval $(call stamp_rule,mub_top,floorplan,Floorplan,$(TOP_FLOORPLAN_IN)))
+$(eval $(call stamp_rule,mub_top,place,Placement,$(TOP_PLACE_IN)))
+
+$(TOP)/1_synth.odb: $(call stamp,mub_top,synth) $(PART_VIEWS)
+	mkdir -p $(TOP) && ln -sf $(wildcard $(dir $(TOP_SDC))*.tcl) $(TOP)/
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) clean_synth
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) synth
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(call stamp,mub_top,floorplan)
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-floorplan
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call stamp,mub_top,place)
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-place
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(TOP)/1_synth.odb
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+# Abstract of the partition for the top: its LEF and a Liberty view per
+# corner, each written in a session with that corner alone. Until the
+# partition is routed, the views come from the placed database.
+PART_ABSTRACT_SOURCE ?= 3_place
+PART_VIEWS := $(PART)/mub_part.lef $(PART)/mub_part_slow.lib $(PART)/mub_part_typical.lib $(PART)/mub_part_fast.lib
+
+$(PART_VIEWS) &: $(PART)/$(PART_ABSTRACT_SOURCE).odb $(SCRIPTS)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run CORNERS=$$corner MUB_ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) \
+	    RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: abstract-part
+abstract-part: $(PART_VIEWS)
 
 # Placed figures of one level: make -C flow report-place-part
 .PHONY: report-place-part

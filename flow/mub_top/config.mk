@@ -1,0 +1,58 @@
+# Top: spine, page banks, crossbar, AXI4 master, APB port and four partitions
+
+MUB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MUB_SCRIPTS := $(MUB_ROOT)/flow/scripts
+MUB_PART_VIEWS := $(MUB_ROOT)/build/flow/mub_part/results/asap7/mub_part/base
+
+export DESIGN_NAME = mub_top
+export DESIGN_NICKNAME = mub_top
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(filter-out %/mub_part.sv,$(wildcard $(MUB_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(MUB_ROOT)/flow/constraints/mub_top.sdc
+
+# The flow leaves scan_en free, so that shift paths get hold repair too.
+export SCAN_EN_FREE = 1
+
+# The partition is a block here, seen through its abstract. The 256x64
+# Liberty only lets synthesis read the partition's SRAM wrapper, which the
+# top never instantiates.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MUB_PART_VIEWS)/mub_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_slow.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_fast.lib
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Cells keep their module's name, which the placement regions follow.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export MUB_CHANNEL = 10
+export MUB_CORRIDOR = 20
+export MUB_BANK_CHANNEL = 10
+export PRE_FLOORPLAN_TCL = $(MUB_SCRIPTS)/outline_top.tcl
+export FOOTPRINT_TCL = $(MUB_SCRIPTS)/pins_top.tcl
+export POST_FLOORPLAN_TCL = $(MUB_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(MUB_SCRIPTS)/macros_top.tcl
+export POST_MACRO_PLACE_TCL = $(MUB_SCRIPTS)/regions_top.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MUB_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(MUB_SCRIPTS)/pdn_band.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,63 @@
+# Top power grid
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set part_height [expr {double([[[ord::get_db] findMaster mub_part] getHeight]) / $dbu}]
+
+# Blockages steer pdngen, and pdn_band.tcl removes them once the grid is
+# built. M5 and M6 straps stay in the spine, since the partitions bring their
+# own. M7 is kept clear over the middle of each partition row, where the AXI
+# and APB signals come down to the spine.
+proc keep_out {layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+set band 16.0
+set middle [expr {$width / 2}]
+# The M5 and M6 blockages stop 0.6 um short of the spine, so that the rails
+# on its edge rows still get their vias.
+foreach {y0 y1 inner0 inner1} [list 0 $part_height 0 [expr {$part_height - 0.6}] \
+    [expr {$height - $part_height}] $height [expr {$height - $part_height + 0.6}] $height] {
+  keep_out M5 0 $inner0 $width $inner1
+  keep_out M6 0 $inner0 $width $inner1
+  keep_out M7 [expr {$middle - $band}] $y0 [expr {$middle + $band}] $y1
+}
+
+# Spine rails and M5, M6 straps; M7 over the whole die, each rail every
+# 12 um; M8 and M9 mesh, whose M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays above M6 break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: M7 straps land on their M6 supply pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells mub_part -orient {R0 MX}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Page banks: M4 rails to the M5 straps that cross them
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R0 MY MX R180} -halo {2 2 2 2}
+add_pdn_connect -grid bank -layers {M4 M5}
