@@ -252,6 +252,7 @@ module mub_axi #(
   // Write-back reads out of the bank
   // A read is issued only when the buffer has room for its word, counting the
   // words still on their way back, because the bank path cannot be stalled.
+  // A word leaving the buffer in this cycle frees its room at once.
   logic                  reading_q;
   logic [7:0]            read_addr_q;
   logic [COUNT_BITS-1:0] in_flight_q;
@@ -261,7 +262,7 @@ module mub_axi #(
   logic                  buffer_pop;
 
   assign read_go = reading_q & ~beat_take
-                 & ((in_flight_q + buffer_count_q) < COUNT_BITS'(W_BUFFER_DEPTH));
+                 & (((in_flight_q + buffer_count_q) < COUNT_BITS'(W_BUFFER_DEPTH)) | buffer_pop);
   assign buffer_push = eng_rvalid;
 
   always_ff @(posedge clk) begin
@@ -494,5 +495,19 @@ module mub_axi #(
   assign err_write = error_write_q;
 
   assign bursts_idle = ~fetch_open_q & ~wb_open_q;
+
+`ifndef SYNTHESIS
+  // Buffer and burst checks
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (buffer_push && !buffer_pop)
+        assert (buffer_count_q < COUNT_BITS'(W_BUFFER_DEPTH))
+          else $error("W buffer overflow");
+      if (accept)
+        assert (fetch_open_q)
+          else $error("R beat taken with no fetch open");
+    end
+  end
+`endif
 
 endmodule
