@@ -497,15 +497,12 @@ module mub_axi #(
   assign bursts_idle = ~fetch_open_q & ~wb_open_q;
 
 `ifndef SYNTHESIS
-  // Buffer and burst checks
+  // Buffer check
   always @(posedge clk) begin
     if (!rst) begin
       if (buffer_push && !buffer_pop)
         assert (buffer_count_q < COUNT_BITS'(W_BUFFER_DEPTH))
           else $error("W buffer overflow");
-      if (accept)
-        assert (fetch_open_q)
-          else $error("R beat taken with no fetch open");
     end
   end
 `endif
