@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking top-level testbench of mub_top; the run is chosen by +test=NAME
+// Self-checking top-level testbench of mub_top, one run per +test=NAME
 module mub_tb;
 
   // Register offsets
@@ -360,7 +360,7 @@ module mub_tb;
     presetn = 1;
   endtask
 
-  // After rst_n: the driver's records are lost with the block's, and the map moves back to 0
+  // The driver's records are lost with the block's at rst_n, and MAP_BASE returns to 0
   task automatic reset_block(input logic [39:0] base);
     u_drv.drop_queue();
     pulse_rst_n();
@@ -469,7 +469,7 @@ module mub_tb;
     end
   endtask
 
-  // Flush barrier: records taken before CMD.FLUSH lands must all reach DRAM
+  // Flush as a barrier, so every record taken before CMD.FLUSH lands must reach DRAM
 
   task automatic flush_and_check(input logic traffic_running, input longint limit);
     longint start;
@@ -620,7 +620,7 @@ module mub_tb;
     check_counters();
   endtask
 
-  // Misses and evictions; AW and W slow, R fast, so write-backs and fetches overlap
+  // Misses and evictions with a slow W channel and a fast R channel, so write-backs and fetches overlap
   task automatic run_evict();
     int writebacks_before_flush;
     set_segments(18'h02000, 12, 1);
@@ -642,8 +642,8 @@ module mub_tb;
     if (u_mem.overlap_cycles == 0)
       fail("no fetch overlapped a write-back of another bank");
 
-    // Nine pages of one partition cycle through eight banks, and a late B keeps
-    // each write-back open while the next batch asks for the page again
+    // Nine pages of one partition cycle through eight banks, so every request
+    // evicts a dirty page, and a late B holds each write-back open
     set_segments(18'h02100, 9, 4);
     u_mem.b_latency = 600;
     queue_random(1600, 0);
@@ -809,7 +809,7 @@ module mub_tb;
     set_segments(18'h07000, 8, 1);
     u_bus.mode = 1;
 
-    // Timeout off: nothing closes
+    // Nothing closes with the timeout off
     apb_write(REG_TIMEOUT, 0);
     queue_random(300, 5);
     run_until_drained(5000);
@@ -841,7 +841,7 @@ module mub_tb;
     flush_and_check(1'b1, 30000);
     cycles(2500);
 
-    // CMD.FLUSH written twice: the second lands during the flush and is ignored
+    // CMD.FLUSH written twice, the second during the flush, which ignores it
     apb_write(REG_CMD, 32'h1);
     flush_and_check(1'b1, 30000);
     writebacks = u_mem.aw_count;

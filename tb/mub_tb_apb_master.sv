@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// APB3 master on pclk; a transfer is abandoned when presetn falls
+// APB3 master on pclk, which abandons a transfer when presetn falls
 module mub_tb_apb_master (
   input  logic        pclk,
   input  logic        presetn,

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Source and checker of the 288-bit pass-through bus: a beat sampled at edge k
-// must leave exactly once, sampled by the next block at edge k + 2
+// Source and checker of the 288-bit pass-through bus, where a beat sampled at
+// edge k must leave exactly once and reach the next block at edge k + 2
 module mub_tb_bus_check (
   input  logic         clk,
   output logic         dma_in_valid,

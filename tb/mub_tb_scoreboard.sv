@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Scoreboard of map entries: every value an entry has taken since rst_n, checked
-// against each word that the AXI memory commits and against the image after a flush
+// Scoreboard of map entries, checked against each word that the AXI memory
+// commits and against the whole image after a flush
 module mub_tb_scoreboard (
   input  logic         clk,
   input  logic         rst_n,
@@ -103,7 +103,7 @@ module mub_tb_scoreboard (
     end
   end
 
-  // Flush barrier: the records taken so far are those that the flush must write back
+  // Records taken before the flush barrier, which the flush must write back
   function automatic void take_snapshot();
     snapshot_size.delete();
     foreach (history[key])

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// FTL side of the upd_ stream: offers queued records, and after a parity error
-// resends from the bad record, corrected, in the original order
+// FTL side of the upd_ stream, which after a parity error resends from the bad
+// record, corrected, in the original order
 module mub_tb_upd_driver (
   input  logic        clk,
   input  logic        rst_n,
