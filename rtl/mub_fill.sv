@@ -149,7 +149,19 @@ module mub_fill #(
     end
   end
 
+  // Checks wait for the first reset, because the state before it is arbitrary.
+  // The flag feeds only the assertions, so its initial value never reaches
+  // a netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // queue never overflows: the top holds at most eight credits
-  assert property (@(posedge clk) disable iff (reset) ~in_valid_q | (queue_count != 4'd8) | pop);
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~in_valid_q | (queue_count != 4'd8) | pop);
 
 endmodule

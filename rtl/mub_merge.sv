@@ -400,8 +400,20 @@ module mub_merge (
       pg_dirty <= wrote | returning;
   end
 
+  // Checks wait for the first reset, because the state before it is arbitrary.
+  // The flag feeds only the assertions, so its initial value never reaches
+  // a netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // reads return only to busy slots, and words leave only while a page is owned
-  assert property (@(posedge clk) disable iff (reset) ~returning | (|(slot_busy & return_hot)));
-  assert property (@(posedge clk) disable iff (reset) ~mem_req | (phase == MERGE) | pg_rel);
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~returning | (|(slot_busy & return_hot)));
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~mem_req | (phase == MERGE) | pg_rel);
 
 endmodule

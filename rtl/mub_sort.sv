@@ -247,8 +247,20 @@ module mub_sort #(
       records_written <= records_written + 10'd1;
   end
 
+  // Checks wait for the first reset, because the state before it is arbitrary.
+  // The flag feeds only the assertions, so its initial value never reaches
+  // a netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // the control starts an idle sort only, and offsets stay inside the batch
-  assert property (@(posedge clk) disable iff (reset) ~start | ~(prefixing | scattering | draining));
-  assert property (@(posedge clk) disable iff (reset) ~scatter_step | (selected_offset < length));
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~start | ~(prefixing | scattering | draining));
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) ~scatter_step | (selected_offset < length));
 
 endmodule
