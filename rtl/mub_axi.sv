@@ -498,8 +498,19 @@ module mub_axi #(
 
 `ifndef SYNTHESIS
   // Buffer check
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is for simulation only.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       if (buffer_push && !buffer_pop)
         assert (buffer_count_q < COUNT_BITS'(W_BUFFER_DEPTH))
           else $error("W buffer overflow");

@@ -611,8 +611,19 @@ module mub_cache (
 
 `ifndef SYNTHESIS
   // Protocol checks: a message that the state does not expect is an error
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is for simulation only.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       for (int p = 0; p < PARTS; p++)
         if (rel_q[p])
           assert (client_granted_q[p])

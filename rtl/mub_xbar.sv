@@ -225,6 +225,17 @@ module mub_xbar (
   logic [3:0]        owned_count [OWNERS];
   logic              checks_on;
 
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is for simulation only.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_owner
     assign owner[b] = bank_owner[b];
   end
@@ -240,11 +251,11 @@ module mub_xbar (
   always @(posedge clk) begin
     for (int b = 0; b < BANKS; b++)
       owner_prev[b] <= owner[b];
-    checks_on <= !rst;
+    checks_on <= !rst && reset_seen;
   end
 
   always @(posedge clk) begin
-    if (!rst && checks_on) begin
+    if (!rst && reset_seen && checks_on) begin
       for (int b = 0; b < BANKS; b++) begin
         if (owner[b] != owner_prev[b]) begin
           for (int p = 0; p < PARTS; p++) begin
@@ -261,7 +272,7 @@ module mub_xbar (
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       for (int b = 0; b < BANKS; b++)
         assert ($countones(owner[b]) <= 1)
           else $error("bank %0d has more than one owner", b);
