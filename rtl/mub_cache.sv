@@ -389,11 +389,9 @@ module mub_cache (
   logic [BANKS-1:0] release_mask;
   logic [BANKS-1:0] release_dirty_mask;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      release_mask[b]       = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q) != '0;
-      release_dirty_mask[b] = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q & rel_dirty_q) != '0;
-    end
+  for (genvar b = 0; b < BANKS; b++) begin : g_release
+    assign release_mask[b]       = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q) != '0;
+    assign release_dirty_mask[b] = (owner_q[b][PARTS-1:0] & rel_q & client_granted_q & rel_dirty_q) != '0;
   end
 
   always_ff @(posedge clk) begin

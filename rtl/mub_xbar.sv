@@ -104,18 +104,18 @@ module mub_xbar (
 
     assign select = {bank_owner[b][ENGINE] && (eng_bank == 3'(b)), bank_owner[b][PARTS-1:0]};
 
-    always_comb begin
-      req_d   = select[ENGINE] & eng_req;
-      we_d    = select[ENGINE] & eng_we;
-      addr_d  = {8{select[ENGINE]}} & eng_addr;
-      wdata_d = {128{select[ENGINE]}} & eng_wdata;
-      for (int p = 0; p < PARTS; p++) begin
-        req_d   = req_d | (select[p] & part_req_q[p]);
-        we_d    = we_d | (select[p] & part_we_q[p]);
-        addr_d  = addr_d | ({8{select[p]}} & part_addr_q[p]);
-        wdata_d = wdata_d | ({128{select[p]}} & part_wdata_q[p]);
-      end
-    end
+    assign req_d   = |(select & {eng_req, part_req_q});
+    assign we_d    = |(select & {eng_we, part_we_q});
+    assign addr_d  = ({8{select[0]}} & part_addr_q[0])
+                   | ({8{select[1]}} & part_addr_q[1])
+                   | ({8{select[2]}} & part_addr_q[2])
+                   | ({8{select[3]}} & part_addr_q[3])
+                   | ({8{select[ENGINE]}} & eng_addr);
+    assign wdata_d = ({128{select[0]}} & part_wdata_q[0])
+                   | ({128{select[1]}} & part_wdata_q[1])
+                   | ({128{select[2]}} & part_wdata_q[2])
+                   | ({128{select[3]}} & part_wdata_q[3])
+                   | ({128{select[ENGINE]}} & eng_wdata);
 
     // Bank input register (edge 2)
     logic              req_q;
@@ -179,17 +179,21 @@ module mub_xbar (
   logic [127:0]      ret_data_q [OWNERS];
 
   for (genvar o = 0; o < OWNERS; o++) begin : g_return
-    logic         valid_d;
-    logic [127:0] data_d;
+    logic [BANKS-1:0] select;
+    logic             valid_d;
+    logic [127:0]     data_d;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_select
+      assign select[b] = bank_out_dest_q[b][o];
+    end
 
     always_comb begin
-      valid_d = 1'b0;
-      data_d  = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        valid_d = valid_d | bank_out_dest_q[b][o];
-        data_d  = data_d | ({128{bank_out_dest_q[b][o]}} & bank_out_q[b]);
-      end
+      data_d = '0;
+      for (int b = 0; b < BANKS; b++)
+        data_d = data_d | ({128{select[b]}} & bank_out_q[b]);
     end
+
+    assign valid_d = |select;
 
     always_ff @(posedge clk) begin
       if (rst)
