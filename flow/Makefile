@@ -115,7 +115,16 @@ $(PART_VIEWS) &: $(PART)/$(PART_ABSTRACT_SOURCE).odb $(SCRIPTS)/abstract.tcl
 .PHONY: abstract-part
 abstract-part: $(PART_VIEWS)
 
-# Placed figures of one level: make -C flow report-place-part
-.PHONY: report-place-part
+# Placed figures: slack at SS and FF, cells, Vt mix and congestion
+.PHONY: report-place-part report-place-top
 report-place-part: $(PART)/3_place.odb
 	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+report-place-top: $(TOP)/3_place.odb
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Floorplan and scan targets of the placed levels
+.PHONY: check-floorplan
+check-floorplan: $(PART)/3_place.odb $(TOP)/3_place.odb
+	openroad -python -no_splash -exit $(ROOT)/scripts/check_floorplan.py mub_part $(PART)/3_place.odb
+	openroad -python -no_splash -exit $(ROOT)/scripts/check_floorplan.py mub_top $(TOP)/3_place.odb

@@ -1,0 +1,2 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+part-place-3cac393,place,0.160,0.000,-0.014,0,,9261
