@@ -74,8 +74,15 @@ buckets  passes  cycles per batch             against 2,048 cycles of fill
 
 A partition fills in 2,048 cycles when updates are spread evenly, because it
 receives a quarter of one update per cycle. Only 64 buckets sustain the target,
-so ``BUCKETS`` is 64. The bucket counters (two banks of 64 ten-bit counters)
-and their 64-way select set most of the partition's logic area.
+so ``BUCKETS`` is 64. The RTL measures 1,750 cycles for a full batch at 64
+buckets and 2,205 at 32. The bucket counters set most of the partition's logic
+area. Three banks of 64 ten-bit counters are needed, not two, because the fill
+counts the first digit of the next batch while the sort holds one bank of
+offsets and counts the next digit into another.
+
+The first synthesis of the partition at 64 buckets gave about 20,200 cells
+with 5,200 flops (30 percent more than the 15,200 cells at 32 buckets), close
+to the planned 19,000, so 64 stays. The unit counts are in the run records.
 
 Merge time
 ~~~~~~~~~~
@@ -83,7 +90,11 @@ Merge time
 Every word costs one read slot and one write slot of the single-port bank, so
 512 records in distinct words take about 1,024 bank cycles. The read returns six
 edges after the request, so about four words must be in flight to keep the
-bank busy. The merge keeps an in-flight table of words with their pending lane
+bank busy. The merge model fixes that a word returning in a cycle blocks a new
+read in that cycle, which leaves the bank about 75 percent busy with four
+slots, so the merge keeps six. A batch of 512 scattered records then merges in
+1,056 to 1,200 cycles over two to eight segments, against 1,270 to 1,530 with
+four slots. The merge keeps an in-flight table of words with their pending lane
 updates. A record whose word is in the table and not yet written is combined
 into that slot without a read of its own. A word is read again only after its
 write has been issued, and one partition's requests reach the bank in issue
