@@ -324,7 +324,10 @@ sts_batch        out    1      pulse: a batch closed
 Ingress hop. The top sends a record with ``in_valid`` only while it holds a
 credit for the partition. Each partition starts with 8 credits, holds up to 8
 records in its input queue, and pulses ``in_credit`` each time a record leaves
-the queue for the fill buffer.
+the queue for the fill buffer, two edges after ``in_valid`` is sampled at the
+earliest. Credits stop while a closed batch waits for a free buffer. A record
+sent without a credit is lost, and an assertion reports it. The partition does
+not check parity or the reserved bits.
 
 Page protocol. The partition raises ``pg_req`` with ``pg_seg`` and holds both
 until it has seen ``pg_gnt``, then lowers ``pg_req``. After ``pg_gnt`` it may
@@ -352,4 +355,22 @@ dirty pages, and the partition then lowers ``sts_flushed``. ``sts_idle`` is
 status only and never ends a flush.
 
 Batches. A batch closes at 512 records, when ``cfg_timeout`` cycles pass with
-no new record and the batch is not empty, or on a flush.
+no new record and the batch is not empty, or on a flush. The idle counter
+clears whenever a record enters the fill buffer, and ``cfg_timeout`` is
+sampled every cycle, so a change applies at once. An empty batch never closes,
+and ``sts_batch`` pulses once for every batch that does. Batches are merged one
+at a time in the order they closed.
+
+The merge takes one page grant per segment per batch. It releases the page at
+the end of each segment and at the end of the batch, even when the next batch
+starts with the same segment, and raises ``pg_req`` again no earlier than the
+cycle after ``pg_rel``. ``pg_dirty`` is 1 whenever the page was written since
+its grant. ``mem_addr`` and ``mem_wdata`` are undefined while ``mem_req`` is 0,
+and ``mem_wdata`` is undefined on reads. There is no read tag, so a return at
+any edge other than the sixth corrupts the page.
+
+``sts_flushed`` rises two edges after nothing is held and the page is released,
+and falls two edges after ``cfg_flush`` falls. An empty partition answers a
+flush in about three cycles. A flush closes the partial batch only once the
+input queue is empty. ``sts_idle`` is 0 in reset and for a few cycles after it,
+lags by one cycle, and counts records in the input queue as held.
