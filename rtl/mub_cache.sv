@@ -144,22 +144,6 @@ module mub_cache (
       misses_open = misses_open + {2'd0, client_miss_q[p]};
   end
 
-  // Victim: the idle bank with the lowest key, invalid banks first, then by
-  // LRU rank. Ranks are a permutation of 0 to 7, so keys never tie.
-  logic [BANKS-1:0] victim_d;
-  logic [3:0]       victim_key [BANKS];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      victim_key[b] = {valid_q[b], rank_q[b]};
-    for (int b = 0; b < BANKS; b++) begin
-      victim_d[b] = idle[b];
-      for (int c = 0; c < BANKS; c++)
-        if (c != b && idle[c] && victim_key[c] < victim_key[b])
-          victim_d[b] = 1'b0;
-    end
-  end
-
   // Flush candidate: a dirty page that nobody owns
   logic [BANKS-1:0] flush_candidate;
   logic [2:0]       flush_bank_d;
@@ -261,6 +245,27 @@ module mub_cache (
   assign wb_valid    = wb_valid_q;
   assign wb_bank     = wb_bank_q;
   assign wb_seg      = wb_seg_q;
+
+  // Victim: the idle bank with the lowest key, invalid banks first, then by
+  // LRU rank. Ranks are a permutation of 0 to 7, so keys never tie. While a
+  // write-back is open only clean banks qualify, so a miss does not wait for
+  // its B when a clean bank is free.
+  logic [BANKS-1:0] victim_pool;
+  logic [BANKS-1:0] victim_d;
+  logic [3:0]       victim_key [BANKS];
+
+  assign victim_pool = idle & ~(dirty_q & {BANKS{wb_busy_q}});
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      victim_key[b] = {valid_q[b], rank_q[b]};
+    for (int b = 0; b < BANKS; b++) begin
+      victim_d[b] = victim_pool[b];
+      for (int c = 0; c < BANKS; c++)
+        if (c != b && victim_pool[c] && victim_key[c] < victim_key[b])
+          victim_d[b] = 1'b0;
+    end
+  end
 
   // Fetch pick: a miss whose victim is read out and whose segment has no
   // write-back waiting for its B response. Eligibility is registered, and
