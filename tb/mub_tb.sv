@@ -387,17 +387,22 @@ module mub_tb;
     rst_n_sampled <= {rst_n_sampled[RESET_EDGES-1:0], rst_n};
   end
 
-  // presetn passes a two-flop synchronizer, then no transfer may complete
+  // presetn sampled low at edge m resets the pclk registers at edge m + 2, and
+  // PSLVERR is 0 outside the cycle that completes a transfer
   int presetn_low_edges = 0;
+  logic presetn_seen = 0;
 
   always @(posedge pclk) begin
     if (presetn)
       presetn_low_edges = 0;
     else begin
       presetn_low_edges++;
-      if (presetn_low_edges > 2 && apb_pready)
+      presetn_seen = 1;
+      if (presetn_low_edges > 3 && apb_pready)
         fail("apb_pready is 1 while presetn is low");
     end
+    if (presetn && presetn_seen && apb_pslverr && !(apb_psel && apb_penable && apb_pready))
+      fail($sformatf("apb_pslverr is 1 outside a completing transfer (psel %0d penable %0d pready %0d)", apb_psel, apb_penable, apb_pready));
   end
 
   // First record taken after each rst_n ends, with the driver offering throughout
@@ -732,6 +737,8 @@ module mub_tb;
   task automatic wait_axi_error(input logic on_write, input logic [1:0] response);
     logic [17:0] segment;
     longint start;
+    int writebacks;
+    int fetches;
     start = clk_cycles;
     while (!apb_irq && clk_cycles - start < 100000)
       @(posedge clk);
@@ -741,6 +748,8 @@ module mub_tb;
     end
     if (u_mem.busy())
       fail("apb_irq rose with a burst still open after the AXI error");
+    writebacks = u_mem.aw_count;
+    fetches = u_mem.ar_count;
     segment = 18'((u_mem.error_addr - map_base) >> 12);
     expect_reg(REG_STATUS, STATUS_AXI_ERR, STATUS_AXI_ERR, "STATUS.AXI_ERR");
     expect_reg(REG_IRQ_STATUS, IRQ_AXI, IRQ_AXI, "IRQ_STATUS.AXI");
@@ -754,6 +763,13 @@ module mub_tb;
     end
     if (u_mem.busy())
       fail("a burst opened after the AXI error");
+
+    // A flush after the error waits for rst_n
+    apb_write(REG_CMD, 32'h1);
+    cycles(400);
+    expect_reg(REG_STATUS, STATUS_FLUSH_BUSY | STATUS_AXI_ERR, STATUS_FLUSH_BUSY | STATUS_AXI_ERR, "STATUS after a flush behind an AXI error");
+    if (u_mem.busy() || u_mem.aw_count != writebacks || u_mem.ar_count != fetches)
+      fail("a burst started for a flush behind an AXI error");
   endtask
 
   // rst_n in mid-burst, then an error on R mid-burst and an error on B, each ended by rst_n
@@ -896,6 +912,7 @@ module mub_tb;
     apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_reg(REG_IRQ_STATUS, 0, '1, "IRQ_STATUS after writing ones with nothing set");
     expect_reg(REG_ID | 12'h3, BLOCK_ID, '1, "ID with address bits 1:0 set");
+    expect_reg(REG_CMD, 0, '1, "CMD");
 
     // Unmapped addresses
     foreach (unmapped[index]) begin

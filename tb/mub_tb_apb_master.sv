@@ -28,14 +28,26 @@ module mub_tb_apb_master (
     pwdata = 0;
   end
 
+  // A task resumed by a clock edge can already see that edge's updates, so
+  // the master drives on the falling edge and reads what the rising edge sampled
+  logic        pready_sampled = 0;
+  logic        pslverr_sampled = 0;
+  logic [31:0] prdata_sampled = 0;
+
+  always @(posedge pclk) begin
+    pready_sampled <= pready;
+    pslverr_sampled <= pslverr;
+    prdata_sampled <= prdata;
+  end
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR %0t apb_master: %s", $realtime, message);
   endfunction
 
   task automatic idle_bus();
-    psel <= 0;
-    penable <= 0;
+    psel = 0;
+    penable = 0;
   endtask
 
   // done is 0 when presetn cut the transfer short
@@ -45,30 +57,31 @@ module mub_tb_apb_master (
     done = 0;
     read_data = 0;
     slave_error = 0;
-    while (!presetn)
-      @(posedge pclk);
+    do
+      @(negedge pclk);
+    while (!presetn);
 
     // Setup phase
-    psel <= 1;
-    penable <= 0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= data;
-    @(posedge pclk or negedge presetn);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk or negedge presetn);
     if (!presetn) begin
       idle_bus();
       return;
     end
 
-    // Access phase
-    penable <= 1;
+    // Access phase, ended by the rising edge that samples pready high
+    penable = 1;
     forever begin
-      @(posedge pclk or negedge presetn);
+      @(negedge pclk or negedge presetn);
       if (!presetn) begin
         idle_bus();
         return;
       end
-      if (pready)
+      if (pready_sampled)
         break;
       waits++;
       if (waits == max_wait) begin
@@ -77,8 +90,8 @@ module mub_tb_apb_master (
         return;
       end
     end
-    read_data = prdata;
-    slave_error = pslverr;
+    read_data = prdata_sampled;
+    slave_error = pslverr_sampled;
     done = 1;
     transfers++;
     if (waits > longest_wait)
