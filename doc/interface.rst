@@ -134,7 +134,11 @@ two edges after ``dma_in_valid`` is known.
 AXI4 master
 ~~~~~~~~~~~
 
-Each page moves as one INCR burst of 256 beats of 16 bytes. At most one read
+Each page moves as one INCR burst of 256 beats of 16 bytes. ``m_axi_awid``
+and ``m_axi_arid`` carry the bank index. ``m_axi_rready`` is high from the
+fetch's AR until its 256th beat and ``m_axi_bready`` from the write-back's AW
+until its B response. With ``m_axi_wready`` held high a write-back sends 256
+beats in 256 cycles. MAP_BASE is sampled when the burst is set up. At most one read
 burst (a fetch) and one write burst (a write-back) are open at a time. The
 master keeps AXI's handshake rules: a valid stays high with its payload
 unchanged until taken. ``m_axi_wvalid`` may rise before or after the AW
@@ -149,7 +153,9 @@ the bank's last word has been read out for the W channel.
 AXI errors. A response of 2 or 3 on R or B stops new bursts and holds
 ``upd_ready`` at 0. The master first completes every burst already issued (it
 takes all R beats and B responses outstanding and sends every W beat it owes),
-then sets ``AXI_ERR_INFO`` and ``IRQ_STATUS.AXI``. Page data after an error is
+then sets ``AXI_ERR_INFO`` and ``IRQ_STATUS.AXI``. The first error is
+kept, and if R and B errors arrive in one cycle the fetch's is kept. A fetch
+that ends after an error is never granted. Page data after an error is
 undefined. Only ``rst_n`` recovers.
 
 APB port
@@ -226,8 +232,11 @@ Cache behaviour seen from outside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight banks hold eight pages. A segment that is not cached is fetched into
-the least recently used bank that no partition or burst is using, after that
-bank's old page has been written back if dirty. A page is written back only on
+a bank that no partition or burst is using, after that bank's old page has been
+written back if dirty. Invalid banks are taken first, then the least recently
+granted. While a write-back is open a miss takes the least recently granted
+clean bank instead of waiting for the B response. At most two misses are in
+progress at once, and flush write-backs go one at a time, lowest bank first. A page is written back only on
 eviction or flush. A request for a segment whose page is being written back
 (evicted) is a miss, and its fetch waits for that write-back's B response, so
 it returns the data just written. A request that hits a page which a flush is
