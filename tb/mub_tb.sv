@@ -732,6 +732,17 @@ module mub_tb;
     run_until_drained(80000);
     flush_and_check(1'b0, 20000);
     check_counters();
+
+    // One hot partition, whose stalls hold a bad record at the head of ingress
+    u_drv.offer_pct = 100;
+    set_segments(18'h05102, 4, 4);
+    for (int index = 0; index < 2000; index++) begin
+      segment = segments[next_random() % 4];
+      u_drv.push(make_record(segment, 10'(next_random()), next_random(), 1'b1, (index % 400) == 399));
+    end
+    run_until_drained(80000);
+    flush_and_check(1'b0, 20000);
+    check_counters();
   endtask
 
   task automatic wait_axi_error(input logic on_write, input logic [1:0] response);
