@@ -1,28 +1,39 @@
 """Hold-buffer area and SLVT share of a database (openroad -python)."""
 
 import argparse
+import pathlib
+import re
 import sys
 
 import odb
 
 
 def physical_only(master):
-    name = master.getName()
-    return (master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
-            or name.startswith(("TAPCELL", "FILLER", "DECAP", "FILLERxp")))
+    kind = master.getType()
+    return (kind in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL") or kind.startswith("ENDCAP")
+            or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")))
+
+
+def is_hold_buffer(inst):
+    # Hold repair names its buffers hold<N>, under the instance's module path
+    # when the database keeps hierarchy. Delay cells (HB*) serve only hold.
+    leaf = re.split(r"[/.]", inst.getName())[-1]
+    return leaf.startswith("hold") or inst.getMaster().getName().startswith("HB")
 
 
 def main():
-    # Hold buffers are the instances that hold repair names hold*. Fill,
-    # decap and tap cells count in neither figure.
+    # Fill, decap and tap cells count in neither figure.
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--hold-max", type=float, default=10.0)
     parser.add_argument("--slvt-max", type=float, default=35.0)
     args = parser.parse_args()
 
+    if not pathlib.Path(args.database).is_file():
+        print(f"FAIL no database {args.database}")
+        return 1
     db = odb.dbDatabase.create()
-    if odb.read_db(db, args.database) is None:
+    if odb.read_db(db, args.database) is None or db.getChip() is None:
         print(f"FAIL cannot read {args.database}")
         return 1
     block = db.getChip().getBlock()
@@ -42,7 +53,7 @@ def main():
         cell_area += area
         if master.getName().endswith("_ASAP7_75t_SL"):
             slvt += 1
-        if inst.getName().startswith("hold"):
+        if is_hold_buffer(inst):
             hold_cells += 1
             hold_area += area
 
@@ -52,6 +63,7 @@ def main():
 
     hold_pct = 100.0 * hold_area / cell_area
     slvt_pct = 100.0 * slvt / cells
+    print(f"database {args.database}")
     print(f"cells {cells} area_um2 {cell_area:.1f}")
     print(f"hold_buffers {hold_cells} area_um2 {hold_area:.1f} share_pct {hold_pct:.2f} max {args.hold_max}")
     print(f"slvt_cells {slvt} share_pct {slvt_pct:.2f} max {args.slvt_max}")
