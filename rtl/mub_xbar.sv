@@ -235,8 +235,18 @@ module mub_xbar (
   logic reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // A reset counts once it has lasted six edges, because the five stages of
+  // the reset pipeline can hold at most five random ones at power-up.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_run = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst)
+    if (!rst)
+      reset_run <= 3'd0;
+    else if (reset_run != 3'd7)
+      reset_run <= reset_run + 3'd1;
+    if (reset_run == 3'd6)
       reset_seen <= 1'b1;
   end
 
