@@ -1,0 +1,85 @@
+# Flat setup and hold of mub_top across both levels, one corner and mode a session
+
+if {[catch {
+    source [file join [file dirname [info script]] flat_design.tcl]
+
+    set out [flat_setting FLAT_OUT [pwd]]
+    file mkdir $out
+    set stem [file join $out ${flat_mode}_${flat_corner}]
+
+    # annotation
+    # Every driver must have its wire from a SPEF once both levels are
+    # routed. Without one the count only tells how much is missing.
+    with_output_to_variable annotation { report_parasitic_annotation }
+    set unannotated 0
+    set partial 0
+    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+    puts "drivers without parasitics $unannotated, partly annotated $partial"
+
+    # slack
+    set failed {}
+    foreach {side name} {max setup min hold} {
+        set worst [worst_slack -$side]
+        set total [total_negative_slack -$side]
+        set violators [sta::endpoint_violation_count $side]
+        puts [format "%-5s worst %9.1f ps, total %11.1f ps, %d endpoints failing" $name $worst $total $violators]
+        if {![string is double -strict $worst] || $worst > 1e29} {
+            lappend failed "no $name path was timed"
+        } elseif {$worst < 0} {
+            lappend failed "$name slack"
+        }
+        report_checks -path_delay $side -group_path_count 20 -format end > $stem.$name.end.rpt
+        report_checks -path_delay $side -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 \
+            -format full_clock_expanded > $stem.$name.paths.rpt
+    }
+
+    # worst paths
+    foreach {side name} {max setup min hold} {
+        puts "worst $name paths"
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 3 -sort_by_slack] {
+            puts [format "  %9.1f  %s -> %s" [get_property $path_end slack] \
+                [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+
+    # across the partition boundary
+    # The top's own sign-off times the partitions by their Liberty views, so
+    # these paths are the ones only a flat run sees whole.
+    set boundary {}
+    foreach instance $flat_instances {
+        foreach pin [get_pins $instance/*] {
+            if {![string match {*/clk} [get_full_name $pin]] && ![string match {*/scan_*} [get_full_name $pin]]} {
+                lappend boundary $pin
+            }
+        }
+    }
+    foreach {side name} {max setup min hold} {
+        set path_end [lindex [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        if {$path_end eq ""} {
+            lappend failed "no $name path crosses a partition port"
+            continue
+        }
+        puts [format "boundary %-5s worst %9.1f ps, %s -> %s" $name [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+    puts "reports in $stem.*.rpt"
+
+    if {$unannotated > 0 && $flat_parasitics eq "extracted"} {
+        lappend failed "$unannotated drivers without parasitics"
+    }
+    if {$flat_parasitics ne "extracted"} {
+        lappend failed "parasitics $flat_parasitics"
+    }
+    if {[llength $failed]} {
+        puts "failed: [join $failed {, }]"
+        puts "FAIL"
+        exit 1
+    }
+    puts "PASS"
+} message]} {
+    puts "error: $message"
+    puts "FAIL"
+    exit 1
+}
+exit 0
