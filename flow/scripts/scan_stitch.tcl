@@ -1,11 +1,4 @@
-# Scan chains stitched by placement
-
-# Every flop already has SE on scan_en (scan_replace.tcl). Here each clock
-# domain is split into chains of equal length, each chain is ordered along a
-# serpentine between its scan_in and scan_out pins, and SI is rewired from
-# the flop's own QN to the previous element. At the top a partition is one
-# element of the chain whose scan_in port already feeds it. The order goes to
-# scan_chains.txt beside the results for the shift simulation.
+# Scan chains stitched by placement, after global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,7 +69,7 @@ proc clock_source {iterm} {
       return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
     }
   }
-  utl::error FLW 110 "Clock of [[$iterm getInst] getName] does not end within 100 cells."
+  utl::error FLW 140 "Clock of [[$iterm getInst] getName] does not end within 100 cells."
 }
 
 # Sink of a net through buffers, for the port behind an input or output
@@ -256,7 +249,7 @@ set domain_of [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF} $master]} {
-    utl::error FLW 111 "[$inst getName] is still a plain flop; scan_replace.tcl must run first."
+    utl::error FLW 141 "[$inst getName] is still a plain flop; scan_replace.tcl must run first."
   }
   if {![regexp {^SDF([HL])} $master -> edge]} {
     continue
@@ -268,12 +261,13 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 if {[llength $flops] == 0} {
-  utl::error FLW 112 "No scan flops to stitch."
+  utl::error FLW 142 "No scan flops to stitch."
 }
 set flavor [lindex [regexp -inline {_ASAP7_.*$} [[[lindex $flops 0] getMaster] getName]] 0]
 
-# Synchronizer first stages ride directly ahead of their second stage, so
-# that no chain ends on one and their QN feeds only the next stage.
+# Synchronizer first stages (stage1 of mub_sync and mub_rst_sync) ride
+# directly ahead of their second stage, so that no chain ends on one and its
+# QN feeds nothing but the next stage.
 set second_of [dict create]
 foreach inst $flops {
   if {![string match *_sync?stage1* [$inst getName]]} {
@@ -297,7 +291,7 @@ foreach inst $flops {
     }
   }
   if {$next eq ""} {
-    utl::error FLW 113 "Synchronizer stage [$inst getName] has no second stage."
+    utl::error FLW 143 "Synchronizer stage [$inst getName] has no second stage."
   }
   dict set second_of [$inst getName] [$next getName]
 }
@@ -305,23 +299,24 @@ set first_of [dict create]
 dict for {first second} $second_of {
   dict set first_of $second $first
 }
-utl::info FLW 114 "Scan: [llength $flops] flops, [dict size $second_of] synchronizers kept in stage order"
+utl::info FLW 144 "Scan: [llength $flops] flops, [dict size $second_of] synchronizers kept in stage order"
 
 # Chains and their ports
-# A chain whose scan_in port already feeds a block continues through that
-# block. Every other chain is free and takes flops of one clock domain.
+# A chain whose scan_in port already feeds a block (a partition at the top)
+# runs through the block first and then through flops of this level. Every
+# other chain is free and takes flops of one clock domain.
 set chains [dict create]
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
     set output [$block findBTerm "scan_out\[$index\]"]
     if {$output eq "NULL"} {
-      utl::error FLW 115 "scan_in\[$index\] has no scan_out\[$index\]."
+      utl::error FLW 145 "scan_in\[$index\] has no scan_out\[$index\]."
     }
     dict set chains $index [dict create input $bterm output $output segment {} segment_length 0]
   }
 }
 if {[dict size $chains] == 0} {
-  utl::error FLW 116 "The block has no scan_in ports."
+  utl::error FLW 146 "The block has no scan_in ports."
 }
 
 # Block segments: the block's own chain file gives their lengths.
@@ -348,7 +343,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$chain_file eq "" || ![file exists $chain_file]} {
-    utl::error FLW 117 "No chain file of [$master getName] beside its LEF ($chain_file)."
+    utl::error FLW 147 "No chain file of [$master getName] beside its LEF ($chain_file)."
   }
   set part_lengths [dict create]
   set handle [open $chain_file]
@@ -362,17 +357,17 @@ foreach inst [$block getInsts] {
   lassign [clock_source [$inst findITerm clk]] source inverted
   set domain "$source [expr {$inverted ? "fall" : "rise"}]"
   if {$block_domain ne "" && $block_domain ne $domain} {
-    utl::error FLW 118 "Blocks sit on different clocks ($block_domain, $domain)."
+    utl::error FLW 148 "Blocks sit on different clocks ($block_domain, $domain)."
   }
   set block_domain $domain
 
   foreach {part_index iterm} $block_ins {
     set port [port_of_net [$iterm getNet] INPUT]
     if {$port eq "" || ![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
-      utl::error FLW 119 "[$inst getName]/scan_in\[$part_index\] is not fed by a scan_in port."
+      utl::error FLW 149 "[$inst getName]/scan_in\[$part_index\] is not fed by a scan_in port."
     }
     if {![dict exists $part_lengths $part_index]} {
-      utl::error FLW 120 "$chain_file has no chain $part_index."
+      utl::error FLW 150 "$chain_file has no chain $part_index."
     }
     set part_output [$inst findITerm "scan_out\[$part_index\]"]
     dict set chains $index segment [list $inst $part_index $part_output]
@@ -383,6 +378,8 @@ foreach inst [$block getInsts] {
 # Domains to chains
 # The blocks' domain, or else the largest, takes every chain with a block
 # and the free chains left over; each other domain takes one free chain.
+# Domains beyond the free chains follow the end of a main chain behind a
+# lockup latch.
 set domain_flops [dict create]
 foreach inst $flops {
   dict lappend domain_flops [dict get $domain_of [$inst getName]] $inst
@@ -407,8 +404,11 @@ foreach index [lsort -integer [dict keys $chains]] {
   }
 }
 set other_domains [lsort [lsearch -all -inline -not -exact [dict keys $domain_flops] $main_domain]]
+set trailing {}
 if {[llength $other_domains] > [llength $free]} {
-  utl::error FLW 121 "[llength $other_domains] more clock domains than free chains ($other_domains)."
+  set trailing [lrange $other_domains [llength $free] end]
+  set other_domains [lrange $other_domains 0 [expr {[llength $free] - 1}]]
+  utl::warn FLW 151 "No free chain for [join $trailing {, }]; it follows a chain of $main_domain."
 }
 set domain_chains [dict create]
 set spare [expr {[llength $free] - [llength $other_domains]}]
@@ -450,7 +450,7 @@ dict for {domain indices} $domain_chains {
     set share [expr {$total / $count + ($position < $total % $count ? 1 : 0)}]
     set need [expr {$share - [dict get $chains $index segment_length]}]
     if {$need < 0} {
-      utl::warn FLW 122 "Chain $index: its block segment alone is longer than the mean length $share."
+      utl::warn FLW 152 "Chain $index: its block segment alone is longer than the mean length $share."
       set need 0
     }
     dict set needs $index $need
@@ -527,6 +527,34 @@ dict for {domain indices} $domain_chains {
       dict set orders $index $walk
     }
   }
+}
+
+# Trailing domains go behind the shortest main chain, from its last flop
+# to its scan_out port.
+foreach domain $trailing {
+  set shortest ""
+  foreach index [dict get $domain_chains $main_domain] {
+    set length [dict get $chains $index segment_length]
+    set walk [expr {[dict exists $orders $index] ? [dict get $orders $index] : {}}]
+    foreach item $walk {
+      incr length [lindex $item 3]
+    }
+    if {$shortest eq "" || $length < $shortest_length} {
+      set shortest $index
+      set shortest_length $length
+    }
+  }
+  set walk [expr {[dict exists $orders $shortest] ? [dict get $orders $shortest] : {}}]
+  if {[llength $walk] > 0} {
+    set start [lrange [lindex $walk end] 1 2]
+  } elseif {[llength [dict get $chains $shortest segment]] > 0} {
+    set start [pin_xy [lindex [dict get $chains $shortest segment] 2]]
+  } else {
+    set start [pin_xy [dict get $chains $shortest input]]
+  }
+  set end [pin_xy [dict get $chains $shortest output]]
+  set items [items_of [dict get $domain_flops $domain] $first_of $second_of]
+  dict set orders $shortest [concat $walk [lindex [order_chain $items $start $end] 0]]
 }
 
 # Wiring
@@ -654,7 +682,7 @@ foreach index [lsort -integer [dict keys $chains]] {
 
   set last [lindex $names end]
   if {$last ne "" && [dict exists $second_of $last]} {
-    utl::error FLW 123 "Chain $index ends on synchronizer stage $last."
+    utl::error FLW 153 "Chain $index ends on synchronizer stage $last."
   }
   set start [expr {[llength $segment] > 0 ? [pin_xy [lindex $segment 2]] : [pin_xy $input]}]
   set wire [path_length $walk $start [pin_xy $output]]
@@ -662,8 +690,8 @@ foreach index [lsort -integer [dict keys $chains]] {
   foreach line $lines {
     puts $handle $line
   }
-  utl::info FLW 124 [format "Scan chain %d: %d flops and segments, %d flops here, %.0f um from pin to pin" \
+  utl::info FLW 154 [format "Scan chain %d: %d flops and segments, %d flops here, %.0f um from pin to pin" \
     $index $length [llength $names] $wire]
 }
 close $handle
-utl::info FLW 125 "Scan: $lockups lockup latches, chain order in $chain_file"
+utl::info FLW 155 "Scan: $lockups lockup latches, chain order in $chain_file"
