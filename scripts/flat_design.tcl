@@ -39,9 +39,12 @@ set library_dir [file join [flat_setting FLOW_HOME /opt/orfs/flow] platforms/asa
 # The kit's Liberty has timing groups on output pins (1212), and clk and
 # pclk share no period (1010), which their bounded crossings allow for.
 suppress_msg 1212 1010
+
+# The platform's releases of each group, since the folder holds a later
+# SIMPLE view at FF as well.
 foreach flavour {LVT RVT SLVT} {
-    foreach path [lsort [glob $library_dir/asap7sc7p5t_*_${flavour}_${library_corner}_nldm_*.lib*]] {
-        read_liberty $path
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+        read_liberty $library_dir/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_$release
     }
 }
 read_liberty $library_dir/fakeram_256x64.lib
