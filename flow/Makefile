@@ -77,8 +77,8 @@ place-part: $(PART)/3_place.odb
 
 # Top
 TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)
-TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl regions_top.tcl pdn_top.tcl pdn_band.tcl)
-TOP_PLACE_IN :=
+TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl pdn_top.tcl pdn_band.tcl)
+TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl
 
 $(eval $(call stamp_rule,mub_top,synth,Synthesis,$(TOP_SYNTH_IN)))
 $(eval $(call stamp_rule,mub_top,floorplan,Floorplan,$(TOP_FLOORPLAN_IN)))

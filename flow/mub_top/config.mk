@@ -34,7 +34,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Cells keep their module's name, which the placement regions follow.
+# Cells keep their module's name, which the placement guides follow.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -46,7 +46,6 @@ export PRE_FLOORPLAN_TCL = $(MUB_SCRIPTS)/outline_top.tcl
 export FOOTPRINT_TCL = $(MUB_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(MUB_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(MUB_SCRIPTS)/macros_top.tcl
-export POST_MACRO_PLACE_TCL = $(MUB_SCRIPTS)/regions_top.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(MUB_SCRIPTS)/pdn_top.tcl
@@ -56,3 +55,4 @@ export POST_PDN_TCL = $(MUB_SCRIPTS)/pdn_band.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(MUB_SCRIPTS)/guides_top.tcl

@@ -1,4 +1,4 @@
-# Placement regions of the spine units, from the instance hierarchy
+# Placement guides of the spine units, from the instance hierarchy
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,47 +11,111 @@ set spine_top [expr {$height - $part_height}]
 set middle_x [expr {$width / 2}]
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
 
-# Bus strips end 8 um before the west edge of bank pair 1 (and mirrored)
+# Bus strips start 3 um east of bank pair 0 (and mirrored). The port hops
+# then stay under 90 um, since the ports have only 477 ps of the cycle and
+# the flop drives through QN and an inverter, while the hop between the
+# stages has the whole cycle.
 set bank_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
 set pair [expr {2 * $bank_width + $::env(MUB_BANK_CHANNEL)}]
-set strip_east [expr {$width * 3 / 8 - $pair / 2 - 8}]
-set strip_west [expr {$strip_east - 6}]
+set strip_west [expr {$width / 8 + $pair / 2 + 3}]
+set strip_east [expr {$strip_west + 6}]
 
-# Region name, box in um and instance name patterns. Ingress sits at the
-# west end beside its pins, bus stage 1 in the west third and stage 2 in the
-# east third (each a narrow strip in the gap before the next bank pair), the
-# AXI engine and cache in the middle under the north channel, and the APB
-# port in the middle near the south channel.
-#
-# The global placer takes every region's area away from the cells outside
-# all regions, so each box is sized to its cells at 25 to 35% and no larger.
-# Boxes as large as the plan's thirds left the rest of the spine at 75%
-# (GPL-0302) and did not converge.
-set regions [list \
-  ingress [list 2 $middle_y 28 $spine_top] {u_ingress/*} \
-  bus_stage1 [list $strip_west $spine_bottom $strip_east $spine_top] {u_dma/stage1_* u_dma/u_icg_stage1*} \
+# Unit name, box in um, instance patterns and exceptions. Ingress sits at
+# the west end beside its pins, while its hop registers stay free to follow
+# their partitions. Bus stage 1 is a strip in the west third and stage 2 one
+# in the east third. Each box holds its cells at 15 to 35%.
+set guides [list \
+  ingress [list 2 $middle_y 28 $spine_top] {u_ingress/*} {u_ingress/u_hop_*} \
+  bus_stage1 [list $strip_west $spine_bottom $strip_east $spine_top] {u_dma/stage1_* u_dma/u_icg_stage1*} {} \
   bus_stage2 [list [expr {$width - $strip_east}] $spine_bottom [expr {$width - $strip_west}] $spine_top] \
-    {u_dma/stage2_* u_dma/dma_out_* u_dma/u_icg_stage2*} \
-  engine [list [expr {$middle_x - 28}] [expr {$middle_y - 10}] [expr {$middle_x + 28}] $spine_top] \
-    {u_axi/* u_cache/*} \
-  apb [list [expr {$middle_x - 28}] $spine_bottom [expr {$middle_x + 28}] [expr {$spine_bottom + 24}]] {u_apb/*}]
+    {u_dma/stage2_* u_dma/dma_out_* u_dma/u_icg_stage2*} {}]
 
-foreach {name box patterns} $regions {
-  set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+# The AXI engine, cache and APB port get no box. Their pins in the middle
+# of the north and south edges pull them to the middle of the spine, and a
+# fence there also pushed out the crossbar logic that shares the gap between
+# the middle bank pairs, which detailed placement could not legalize
+# (DPL-0034 on 439 cells). Their placement is reported instead.
+foreach {name patterns} {engine {u_axi/* u_cache/*} apb {u_apb/*}} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
         break
       }
     }
   }
-  puts [format "Region %s: %.1f %.1f %.1f %.1f um, %d cells" $name $x0 $y0 $x1 $y1 $members]
+  puts [format "Unit %s: %d cells centred at %.1f %.1f um" $name $count \
+    [expr {$sum_x / max($count, 1) / $dbu}] [expr {$sum_y / max($count, 1) / $dbu}]]
+}
+
+# The units are guided after global placement. With regions of its own the
+# global placer did not converge (overflow stayed at 0.8 after 1,500
+# iterations, since each region's area is taken from the other cells), and
+# check_placement crashes on a database that holds regions (vector range
+# check). So the members of a unit are mapped from where the placer put them
+# into their box, keeping their order, and detailed placement legalizes them
+# there without a fence.
+foreach {name box patterns exceptions} $guides {
+  set members {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        set wanted 1
+      }
+    }
+    foreach pattern $exceptions {
+      if {[string match $pattern $inst_name]} {
+        set wanted 0
+      }
+    }
+    if {$wanted} {
+      lappend members $inst
+    }
+  }
+  if {$members eq {}} {
+    utl::error FLW 121 "Guide $name matches no instance."
+  }
+
+  set x_low inf
+  set y_low inf
+  set x_high -inf
+  set y_high -inf
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set x_low [expr {min($x_low, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+
+  lassign $box x0 y0 x1 y1
+  set box_x0 [expr {round($x0 * $dbu)}]
+  set box_y0 [expr {round($y0 * $dbu)}]
+  set box_x1 [expr {round($x1 * $dbu)}]
+  set box_y1 [expr {round($y1 * $dbu)}]
+
+  set area 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set span_x [expr {$box_x1 - $box_x0 - [$master getWidth]}]
+    set span_y [expr {$box_y1 - $box_y0 - [$master getHeight]}]
+    set new_x [expr {$box_x0 + round($span_x * ($x - $x_low) / max(1.0, $x_high - $x_low))}]
+    set new_y [expr {$box_y0 + round($span_y * ($y - $y_low) / max(1.0, $y_high - $y_low))}]
+    $inst setLocation $new_x $new_y
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  puts [format "Guide %s: %.1f %.1f %.1f %.1f um, %d cells, %.0f%% of the box" $name $x0 $y0 $x1 $y1 \
+    [llength $members] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
 }

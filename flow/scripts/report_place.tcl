@@ -48,4 +48,4 @@ report_design_area
 # Congestion from a trial global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
