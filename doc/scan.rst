@@ -187,15 +187,22 @@ must fail.
 Results
 ~~~~~~~
 
-=======================================  =====  ========  ========  =======
-netlist                                  chain  length    measured  result
-=======================================  =====  ========  ========  =======
-mub_part after the clock tree            0      2,454     2,454     PASS
-mub_part after the clock tree            1      2,453     2,453     PASS
-mub_part placed, chain 1 broken          1      2,453     2,452     FAIL
-mub_top placed, partitions after tree    0 to 7 3,274/5   same      PASS
-mub_top placed, partitions after tree    8      84        84        PASS
-=======================================  =====  ========  ========  =======
+=========================================  ======  ======  ========  ======
+netlist                                    chain   length  measured  result
+=========================================  ======  ======  ========  ======
+mub_part after the clock tree              0       2,454   2,454     PASS
+mub_part after the clock tree              1       2,453   2,453     PASS
+mub_part placed, chain 1 broken            1       2,453   2,452     FAIL
+mub_top after the resizer                  0 to 5  3,275   3,275     PASS
+mub_top after the resizer                  6, 7    3,274   3,274     PASS
+mub_top after the resizer                  8       84      84        PASS
+mub_top after the resizer, chain 3 broken  3       3,275   3,274     FAIL
+=========================================  ======  ======  ========  ======
+
+The top runs use the partition netlist after the clock tree for all four
+partitions. The top netlist after the resizer holds the 975 buffers that it
+put on long nets, the scan wires among them. Both broken runs exit with 1,
+and every other chain in them passes.
 
 The partition takes about 50 s, most of it in the Verilator build, and the
 top about 5 minutes.

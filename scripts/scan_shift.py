@@ -246,7 +246,7 @@ def main():
     if len(words) != total:
         fail(f"response has {len(words)} cycles, stimulus {total}")
     failed = False
-    print(f"{'chain':>5}  {'length':>6}  {'measured':>8}  {'inverting':>9}  result")
+    print(f"{'chain':>5}  {'length':>6}  {'lockups':>7}  {'measured':>8}  {'inverting':>9}  result")
     for index in sorted(chains):
         expected = chains[index]["length"]
         bits = streams[index]
@@ -266,7 +266,7 @@ def main():
             good = (output[offset:offset + len(bits)] == expect and measured == expected
                     and inverted == bool(expected % 2))
         failed |= not good
-        print(f"{index:>5}  {expected:>6}  {measured if measured else '-':>8}  "
+        print(f"{index:>5}  {expected:>6}  {chains[index]['lockups']:>7}  {measured if measured else '-':>8}  "
               f"{('-' if inverted is None else 'yes' if inverted else 'no'):>9}  {'PASS' if good else 'FAIL'}")
     print("SCAN SHIFT FAIL" if failed else "SCAN SHIFT PASS")
     sys.exit(1 if failed else 0)
