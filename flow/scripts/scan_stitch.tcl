@@ -123,7 +123,7 @@ proc serpentine {items axis} {
     set high_b [expr {max($high_b, $b)}]
   }
 
-  # Two strips per flop pitch keep each hop short in both directions.
+  # Strips two flop pitches wide keep hops short both along and across.
   set area [expr {max(1.0, ($high_a - $low_a) * ($high_b - $low_b))}]
   set strip [expr {max(1.0, 2.0 * sqrt($area / [llength $items]))}]
 
@@ -241,6 +241,12 @@ proc share_out {items anchors} {
   }
   lassign [cut_by_weight $items $axis [list $first_weight $second_weight]] first_items second_items
   return [concat [share_out $first_items $first] [share_out $second_items $second]]
+}
+
+# A second stitch would take the first one's scan_out buffers for port
+# buffers and cut the last flops from their logic.
+if {[$block findInst scan_out_buffer_0] ne "NULL"} {
+  utl::error FLW 156 "The chains are stitched already."
 }
 
 # Flops and their clock domains
