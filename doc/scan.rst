@@ -90,9 +90,9 @@ clock gates to its port, and counts the flop's edge with it. A chain takes
 flops of one domain. When a chain would change domain, the stitch puts a
 lockup latch between the two flops, clocked by the launching flop's clock: a
 DLLx1 (open while the clock is low) after a rising-edge flop, and a DHLx1
-after a falling-edge one, in the flops' Vt. The latch holds the data for the
-half period in which the second clock may still be low, so skew between the
-two trees costs no hold margin.
+after a falling-edge one, in the flops' Vt. The latch passes data launched at a
+rising edge only after the next falling edge, so the following flop gets
+half a period of hold margin against skew between the two clocks.
 
 In this design no chain changes clock, so no lockup latch is placed. The
 partition sits on clk like the top flops that follow it, and pclk has a
