@@ -79,4 +79,9 @@ def main():
     return 1 if failed else 0
 
 
-sys.exit(main())
+try:
+    sys.exit(main())
+except Exception as error:
+    print(f"error: {error!r}")
+    print("FAIL")
+    sys.exit(1)

@@ -176,7 +176,12 @@ if {[catch {
             lappend unnamed $name
         }
     }
-    set distant [lmap name [dict keys $corridor] { expr {[dict exists $facing $name] ? [continue] : $name} }]
+    set distant {}
+    foreach name [dict keys $corridor] {
+        if {![dict exists $facing $name]} {
+            lappend distant $name
+        }
+    }
     puts "corridor check: [dict size $facing] top registers face partition ports"
     foreach {label names} [list "ports facing no top register" $lonely "ports facing several" $crowded \
             "registers facing several partitions" $shared "facing a port but not named corridor" $unnamed \

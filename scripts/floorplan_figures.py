@@ -128,4 +128,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"error: {error!r}")
+        print("FAIL")
+        sys.exit(1)

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -44,7 +45,7 @@ def cell_models(netlists, out):
     # The kit ships behavioural models for RVT only. The LVT and SLVT cells
     # have the same function, so each missing flavour gets a copy of the RVT
     # model under its own name, written here at run time.
-    models = pathlib.Path(shutil.os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+    models = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     sources = sorted(models.glob("asap7sc7p5t_*_RVT_TT_*.v"))
     if not sources:
         fail(f"no cell models in {models}")
@@ -131,4 +132,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"error: {error!r}")
+        print("FAIL")
+        sys.exit(1)
