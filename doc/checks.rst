@@ -105,7 +105,8 @@ The corridor registers are ``corridor_*`` in ``mub_top``, the ingress hops
 ``mub_cache``. Synthesis flattens ``ret_data_q`` to one index of 640 bits, of
 which the first 512 face the partitions and the last 128 the AXI engine. As a
 cross-check the script also walks six pins from every partition port to the
-nearest top registers, and notes any port without one, any register that
+nearest top registers, which allows for a flop's output inverter and a
+buffer or two, and notes any port without one, any register that
 faces several partitions and any difference from the named set.
 
 The skew is the spread of latency over every ``clk`` sink of both levels,
@@ -200,36 +201,42 @@ Results so far
 ~~~~~~~~~~~~~~
 
 Neither level is routed yet. The runs below used what exists: the placed
-partition, a trial routed partition with 1,055 flops and its SPEF (not the
-current partition netlist, which has 4,907), and the top through I/O
-placement, whose netlist signoff wrote in an early run. The top has no clock
-tree and no SPEF, so ``clk`` reaches every sink through one net. Flat slack
+partition, the placed top (its netlist written by an early signoff run), and
+a trial routed partition with 1,055 flops and its SPEF, which stands in for
+the partition in the flat runs. It is not the current partition netlist,
+which has 4,907 flops. The top has no clock tree and no SPEF, so ``clk``
+reaches every top sink through one net of several thousand pins. Flat slack
 and clock figures from these inputs say nothing about the design, and every
 flat and clock run fails on them as it must.
 
-==========================  ==================================================  =================================  =======
-check                       inputs                                              figures                            verdict
-==========================  ==================================================  =================================  =======
-flat timing, func, slow     top through I/O placement, trial partition, SPEF    setup -2,852.5 ps, hold -3,487.1   FAIL
-                            of the partition only
-flat timing, func, fast     as above                                            setup -1,030.0 ps, hold -943.3     FAIL
-flat timing, shift, slow    as above                                            setup 34.2 ps, hold -2,622.2       FAIL
-flat timing, shift, fast    as above                                            setup 618.1 ps, hold -893.5        FAIL
-clock groups, slow          as above                                            insertion 5,751 ps, skew 1,503     FAIL
-clock groups, fast          as above                                            insertion 2,552 ps, skew 447       FAIL
-floorplan figures           placed partition, top through I/O placement         utilization 51.1%, channels        FAIL
-                                                                                10.0 um
-reset simulation, RTL       current RTL                                         no control output X                PASS
-reset simulation, netlist   top through I/O placement, placed partition         no control output X                PASS
-cell mix, partition         placed partition                                    hold 0%, SLVT 17.6%                PASS
-cell mix, top               top through I/O placement                           hold 0%, SLVT 23.5%                PASS
-==========================  ==================================================  =================================  =======
+==========================  ==============================================  ==================================  =======
+check                       inputs                                          figures                             verdict
+==========================  ==============================================  ==================================  =======
+flat timing, func, slow     placed top, trial partition with its SPEF       setup -2,863.7 ps, hold -3,624.9    FAIL
+flat timing, func, fast     as above                                        setup -1,056.4 ps, hold -961.7      FAIL
+flat timing, shift, slow    as above                                        setup 30.5 ps, hold -2,841.4        FAIL
+flat timing, shift, fast    as above                                        setup 576.1 ps, hold -886.2         FAIL
+clock groups, slow          as above                                        insertion 5,762 ps, skew 1,504      FAIL
+clock groups, fast          as above                                        insertion 2,557 ps, skew 447        FAIL
+floorplan figures           placed partition, placed top                    utilization 51.1%, channels         FAIL
+                                                                            10.0 um, spine 124.2 um
+reset simulation, RTL       current RTL                                     no control output X                 PASS
+reset simulation, netlist   placed top, placed partition                    no control output X                 PASS
+cell mix, partition         placed partition                                hold 0%, SLVT 17.6%                 PASS
+cell mix, top               placed top                                      hold 0%, SLVT 15.2%                 PASS
+==========================  ==============================================  ==================================  =======
+
+The bad inputs failed as listed. The SLVT swap gave 100% SLVT, the moved
+partitions channels of 15.0 um, the late source 700 ps more insertion, and
+the extra uncertainty 25,538 failing setup endpoints instead of 13,808.
 
 The corridor cross-check found 17 top registers that face all four
 partitions: ``corridor_rst_n`` and the 16 bits of ``corridor_timeout``.
 Synthesis merged the four copies of each into one, so the reset and the
 timeout reach three of the four partitions over a long wire instead of a
-short hop. The 1,453 registers found next to partition ports and the named
+short hop. On the placed top the wire to ``u_part_nw`` and ``u_part_sw`` is
+buffered so far that their ``rst_n`` pins no longer find a register within
+six pins. The 1,453 registers found next to partition ports and the named
 corridor set are otherwise the same.
 
 Limitations
