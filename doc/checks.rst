@@ -56,8 +56,9 @@ so the one ``mub_part`` definition serves ``u_part_nw``, ``u_part_ne``,
 instance with ``read_spef -path``, and the top's SPEF as it is. The top's SDC
 is then sourced with the mode, the corner's role and ``clock_tree_built`` set,
 as signoff sources it, and the SPEF is read again because the SDC sets the
-output loads. A session holds one corner: slow is the SS Liberty with the SS
-SPEF, fast is the FF Liberty with the FF SPEF. The SRAM views are typical only
+output loads. Each session holds one corner. The slow corner uses the SS
+Liberty with the SS SPEF, and the fast corner the FF Liberty with the FF SPEF.
+The SRAM views are typical only
 and stand in both corners. Four sessions cover func and shift at both corners,
 in under a minute each on the development inputs below.
 
@@ -154,7 +155,7 @@ throughout                               record, bus and AXI data, ids, response
 output                                 must be known
 =====================================  ==============================================
 ``upd_ready``, ``m_axi_*valid``,       0 from edge k + 5 to j + 4, known after that
-``m_axi_bready``, ``m_axi_rready``     (k and j as in the reset table)
+``m_axi_bready``, ``m_axi_rready``     (k and j as in the specification)
 ``dma_out_valid``                      from two edges after ``dma_in_valid`` is known
 ``apb_pready``, ``apb_pslverr``        from pclk edge m + 3
 ``apb_irq``                            from two pclk edges after the clk domain
