@@ -58,9 +58,9 @@ is then sourced with the mode, the corner's role and ``clock_tree_built`` set,
 as signoff sources it, and the SPEF is read again because the SDC sets the
 output loads. Each session holds one corner. The slow corner uses the SS
 Liberty with the SS SPEF, and the fast corner the FF Liberty with the FF SPEF.
-The SRAM views are typical only
-and stand in both corners. Four sessions cover func and shift at both corners,
-in under a minute each on the development inputs below.
+The SRAM views are typical only and stand in both corners. Four sessions
+cover func and shift at both corners, in under a minute each on the
+development inputs below.
 
 Each session prints worst slack, total negative slack and failing endpoints
 for setup and hold, the three worst paths of each path group, and the worst
