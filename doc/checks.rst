@@ -67,8 +67,9 @@ for setup and hold, the three worst paths of each path group, and the worst
 path that crosses a partition port other than ``clk`` and ``scan_*``. These
 boundary paths are the ones that no level's own run sees whole. Endpoint and
 path reports go to ``CHECKS_OUT/flat``. A session fails on negative slack, on
-a driver without parasitics, when nothing is timed, and whenever a level is
-read without its SPEF. That last case is allowed for development, and the
+a loaded driver without parasitics or with only part of them, when nothing is
+timed, and whenever a level is read without its SPEF. Drivers without a load,
+such as unread inputs and the tree's dummy load cells, are not counted. That last case is allowed for development, and the
 session says so in its first line.
 
 Note that the port budgets of the SDC count from the mean clock arrival of
@@ -226,6 +227,13 @@ reset simulation, netlist   placed top, placed partition                    no c
 cell mix, partition         placed partition                                hold 0%, SLVT 17.6%                 PASS
 cell mix, top               placed top                                      hold 0%, SLVT 15.2%                 PASS
 ==========================  ==============================================  ==================================  =======
+
+One more slow func run read a top SPEF that OpenROAD wrote from its
+placement estimate, in place of an extraction that needs routing. Every
+loaded driver of both levels was then annotated (none missing, none partly
+annotated), so the names in each level's SPEF match the flat netlist, the
+top's hierarchical names included. Its slack (setup -29,568 ps) again only
+shows the missing tree.
 
 The bad inputs failed as listed. The SLVT swap gave 100% SLVT, the moved
 partitions channels of 15.0 um, the late source 700 ps more insertion, and

@@ -8,14 +8,29 @@ if {[catch {
     set stem [file join $out ${flat_mode}_${flat_corner}]
 
     # annotation
-    # Every driver must have its wire from a SPEF once both levels are
-    # routed. Without one the count only tells how much is missing.
-    with_output_to_variable annotation { report_parasitic_annotation }
-    set unannotated 0
-    set partial 0
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-    puts "drivers without parasitics $unannotated, partly annotated $partial"
+    # Every loaded driver must have its wire from a SPEF once both levels
+    # are routed. Drivers with no load (unread inputs, the tree's dummy load
+    # cells) have no net to annotate and are left out.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set section ""
+    set unannotated {}
+    set partial {}
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set section unannotated
+        } elseif {[regexp {^Found \d+ partially} $line]} {
+            set section partial
+        } elseif {$section ne "" && [regexp {^\s+(\S+)} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
+                lappend $section $name
+            }
+        }
+    }
+    puts "loaded drivers without parasitics [llength $unannotated], partly annotated [llength $partial]"
+    foreach name [lrange [concat $unannotated $partial] 0 4] {
+        puts "  $name"
+    }
 
     # slack
     set failed {}
@@ -65,8 +80,8 @@ if {[catch {
     }
     puts "reports in $stem.*.rpt"
 
-    if {$unannotated > 0 && $flat_parasitics eq "extracted"} {
-        lappend failed "$unannotated drivers without parasitics"
+    if {[llength $unannotated] + [llength $partial] > 0 && $flat_parasitics eq "extracted"} {
+        lappend failed "[llength $unannotated] loaded drivers without parasitics, [llength $partial] partly annotated"
     }
     if {$flat_parasitics ne "extracted"} {
         lappend failed "parasitics $flat_parasitics"
