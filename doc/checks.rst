@@ -42,7 +42,7 @@ variable                   default                                         used 
 ``FLAT_TOP_NETLIST``       ``build/signoff/mub_top/layout/final.v``        flat timing, clock groups
 ``FLAT_PART_PARASITICS``   ``build/signoff/mub_part/parasitics``           flat timing, clock groups
 ``FLAT_TOP_PARASITICS``    ``build/signoff/mub_top/parasitics``            flat timing, clock groups
-``RESET_X_NETLISTS``       empty (RTL only)                                reset simulation
+``RESET_X_NETLISTS``       both final netlists (empty: RTL only)           reset simulation
 ``CHECKS_OUT``             ``build/checks``                                logs and reports
 ``CHECKS_THREADS``         3                                               sta
 =========================  ==============================================  =====================================
@@ -163,11 +163,11 @@ output                                 must be known
                                        leaves reset
 =====================================  ==============================================
 
-With ``RESET_X_NETLISTS`` the same bench runs on the top's and the
-partition's netlists. The kit's behavioural cell models cover RVT only, at
-the typical corner. The LVT and SLVT cells have the same function, so the
-script copies each RVT model under the other flavours' names into its output
-folder at run time. The models carry no delays, so the netlist run checks the
+The same bench then runs on the top's and the partition's final netlists,
+unless ``RESET_X_NETLISTS`` is empty. The kit's behavioural cell models cover
+RVT only, at the typical corner. The LVT and SLVT cells have the same
+function, so the script copies each RVT model under the other flavours' names
+into its output folder at run time. The models carry no delays, so the netlist run checks the
 reset logic and X propagation of the gates, not timing.
 
 Cell mix

@@ -18,7 +18,7 @@ FLAT_PART_PARASITICS ?= $(CHECK_PART_RUN)/parasitics
 FLAT_TOP_PARASITICS ?= $(CHECK_TOP_RUN)/parasitics
 
 # Netlists for the reset simulation besides the RTL; empty runs the RTL only
-RESET_X_NETLISTS ?=
+RESET_X_NETLISTS ?= $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
