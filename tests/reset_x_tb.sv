@@ -11,8 +11,8 @@ module reset_x_tb;
 
   // edges after rst_n is first sampled low (k) and high again (j), from the
   // reset table of the interface specification
-  localparam int PORTS_LOW_AFTER = 4;
-  localparam int PORTS_KNOWN_AFTER = 4;
+  localparam int STOP_EDGES = 4;
+  localparam int RELEASE_EDGES = 4;
   localparam int PRESET_EDGES = 2;
 
   logic         clk = 1'b0;
@@ -101,7 +101,6 @@ module reset_x_tb;
   int k_edge = -1;
   int j_edge = -1;
   int dma_known_edge = -1;
-  logic rst_seen_low = 1'b0;
 
   always @(posedge clk) begin
     clk_edge <= clk_edge + 1;
@@ -125,11 +124,11 @@ module reset_x_tb;
 
   // clk controls: 0 from k + 5 while in reset, known from then on
   always @(negedge clk) begin
-    if (k_edge >= 0 && clk_edge > k_edge + PORTS_LOW_AFTER) begin
+    if (k_edge >= 0 && clk_edge > k_edge + STOP_EDGES) begin
       for (int i = 0; i < 6; i++) begin
         if (clk_controls[5 - i] !== 1'b0 && clk_controls[5 - i] !== 1'b1)
           fail($sformatf("%s is %b at clk edge k + %0d", clk_names[i], clk_controls[5 - i], clk_edge - k_edge));
-        else if ((j_edge < 0 || clk_edge <= j_edge + PORTS_KNOWN_AFTER) && clk_controls[5 - i] !== 1'b0)
+        else if ((j_edge < 0 || clk_edge <= j_edge + RELEASE_EDGES) && clk_controls[5 - i] !== 1'b0)
           fail($sformatf("%s is 1 in reset at clk edge k + %0d", clk_names[i], clk_edge - k_edge));
       end
     end
@@ -155,7 +154,7 @@ module reset_x_tb;
   // The interrupt level comes from the clk registers through two pclk flops,
   // so it must be known two pclk edges after the clk domain leaves reset.
   always @(posedge pclk) begin
-    if (j_edge >= 0 && clk_edge > j_edge + PORTS_KNOWN_AFTER && apb_known_edge < 0)
+    if (j_edge >= 0 && clk_edge > j_edge + RELEASE_EDGES && apb_known_edge < 0)
       apb_known_edge <= pclk_edge;
   end
 
