@@ -51,7 +51,7 @@ FORCE:
 # Partition
 PART_SYNTH_IN := $(PART_RTL) $(PART_SDC)
 PART_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_part.tcl pins_part.tcl scan_replace.tcl macros_part.tcl pdn_part.tcl)
-PART_PLACE_IN :=
+PART_PLACE_IN := $(SCRIPTS)/scan_stitch.tcl
 
 $(eval $(call stamp_rule,mub_part,synth,Synthesis,$(PART_SYNTH_IN)))
 $(eval $(call stamp_rule,mub_part,floorplan,Floorplan,$(PART_FLOORPLAN_IN)))
@@ -78,7 +78,7 @@ place-part: $(PART)/3_place.odb
 # Top
 TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)
 TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl pdn_top.tcl pdn_band.tcl)
-TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl
+TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl $(SCRIPTS)/scan_stitch.tcl $(PART)/scan_chains.txt
 
 $(eval $(call stamp_rule,mub_top,synth,Synthesis,$(TOP_SYNTH_IN)))
 $(eval $(call stamp_rule,mub_top,floorplan,Floorplan,$(TOP_FLOORPLAN_IN)))

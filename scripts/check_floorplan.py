@@ -22,6 +22,7 @@ UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
 
 CHANNEL_MAX_UM = 12.0
+CHAINS = {"mub_part": 2, "mub_top": 9}
 KEEPOUT_MIN_UM = 1.0
 MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -267,6 +268,27 @@ def main():
                 if inst.findITerm("SE").getNet() is None or inst.findITerm("SI").getNet() is None]
     report.item("scan flops", bool(scan) and not plain and not floating,
                 f"{len(scan)} scan flops, {len(plain)} plain, {len(floating)} with SE or SI open")
+
+    # scan chains, as the stitch wrote them beside the database
+    own_loop = [inst.getName() for inst in scan
+                if inst.findITerm("SI").getNet() is not None
+                and inst.findITerm("SI").getNet() == inst.findITerm("QN").getNet()]
+    chain_file = pathlib.Path(args.database).parent / "scan_chains.txt"
+    chains = []
+    flops_in_chains = set()
+    if chain_file.exists():
+        for line in chain_file.read_text().splitlines():
+            words = line.split()
+            if words and words[0] == "chain":
+                chains.append(words)
+            elif words and words[0] == "flop":
+                flops_in_chains.add(words[1])
+    missing = [inst.getName() for inst in scan
+               if inst.getName() not in flops_in_chains and inst.getName().replace("\\", "") not in flops_in_chains]
+    report.item("scan chains", len(chains) == CHAINS[args.level] and not own_loop and not missing,
+                f"{len(chains)} chains (want {CHAINS[args.level]}), {len(scan) - len(missing)} of "
+                f"{len(scan)} scan flops in them, {len(own_loop)} unstitched"
+                + ("" if chain_file.exists() else f"; no {chain_file.name}"))
 
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} items failed")
     return 1 if report.failed else 0

@@ -48,3 +48,7 @@ export PDN_TCL = $(MUB_SCRIPTS)/pdn_part.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Two scan chains, stitched by location before the resizer, which then
+# buffers the long scan wires
+export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl

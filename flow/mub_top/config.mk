@@ -56,3 +56,7 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(MUB_SCRIPTS)/guides_top.tcl
+
+# Nine scan chains, eight of them through the partitions' own two, stitched
+# by location once the guides have moved the units
+export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl

@@ -49,3 +49,11 @@ report_design_area
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
+
+# Setup after a trial repair in this session, which is not saved. The flow
+# repairs timing only after the clock tree, so this is what placement allows.
+repair_timing -setup -skip_last_gasp
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
