@@ -54,6 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=data",
+      "+test=sort",
       "+test=evict +seed=1",
       "+test=backpressure +seed=2",
       "+test=hot",

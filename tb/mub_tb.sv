@@ -305,6 +305,44 @@ module mub_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Records of each partition, dealt out to the driver side by side
+  logic [63:0] part_records [4][$];
+
+  function automatic void shuffle_part(input int part);
+    logic [63:0] held;
+    int other;
+    for (int index = part_records[part].size() - 1; index > 0; index--) begin
+      other = int'(next_random() % (index + 1));
+      held = part_records[part][index];
+      part_records[part][index] = part_records[part][other];
+      part_records[part][other] = held;
+    end
+  endfunction
+
+  // The lead partition's first records go out alone, so its batch closes first
+  function automatic void push_parts(input int lead_part, input int lead);
+    int left;
+    int part;
+    for (int index = 0; index < lead && part_records[lead_part].size() > 0; index++)
+      u_drv.push(part_records[lead_part].pop_front());
+    forever begin
+      left = 0;
+      for (int p = 0; p < 4; p++)
+        left += part_records[p].size();
+      if (left == 0)
+        break;
+      part = int'(next_random() % 4);
+      while (part_records[part].size() == 0)
+        part = (part + 1) % 4;
+      u_drv.push(part_records[part].pop_front());
+    end
+  endfunction
+
+  function automatic void push_page(input logic [17:0] segment, input int count);
+    for (int index = 0; index < count; index++)
+      part_records[segment[1:0]].push_back(make_record(segment, 10'(next_random()), next_random(), 1'b1, 1'b0));
+  endfunction
+
   // APB access
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -625,6 +663,80 @@ module mub_tb;
     check_counters();
   endtask
 
+  // Segment index of the sort run: digit 1 is the index, digit 2 takes every
+  // value once as well, and digit 0 runs through the partition's 16 values
+  function automatic logic [17:0] sort_segment(input int part, input int index);
+    return {6'(5 * index), 6'(index), 4'(index % 16), 2'(part)};
+  endfunction
+
+  // Each record writes its own entry with its own PPA, so a record that the
+  // sort drops or writes over another leaves an entry at its DRAM value. The
+  // first batch of each partition holds 64 segments, with 7 or 9 records in
+  // turn so that neighbouring buckets differ in count. The second holds 300
+  // and 150 records in single buckets of every digit.
+  task automatic run_sort();
+    logic [17:0] segment;
+    logic [9:0]  entry;
+    logic [63:0] first_record;
+    logic [63:0] seen [3];
+    int          start;
+    int          count;
+    int          heavy [4] = '{300, 150, 31, 31};
+    u_bus.mode = 1;
+    apb_write(REG_TIMEOUT, 0);
+
+    for (int part = 0; part < 4; part++) begin
+      foreach (seen[digit])
+        seen[digit] = 0;
+      for (int index = 0; index < 64; index++) begin
+        segment = sort_segment(part, index);
+        seen[0][segment[5:0]] = 1'b1;
+        seen[1][segment[11:6]] = 1'b1;
+        seen[2][segment[17:12]] = 1'b1;
+        count = 7 + 2 * (index % 2);
+        start = int'(next_random() % 512);
+        for (int k = 0; k < count; k++) begin
+          entry = 10'((start + 37 * k) % 512);
+          part_records[part].push_back(make_record(segment, entry, {entry, segment, 4'h5}, 1'b1, 1'b0));
+        end
+      end
+      if ($countones(seen[0]) != 16 || seen[1] != '1 || seen[2] != '1)
+        fail($sformatf("sort run: partition %0d does not reach every bucket", part));
+      shuffle_part(part);
+    end
+
+    // Segment 0, whose number is the tags' value after reset, comes first
+    foreach (part_records[0][index]) begin
+      if (part_records[0][index][59:42] == 18'h0) begin
+        first_record = part_records[0][index];
+        part_records[0].delete(index);
+        part_records[0].push_front(first_record);
+        break;
+      end
+    end
+    push_parts(0, 1);
+
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 4; index++) begin
+        segment = sort_segment(part, index + 1);
+        start = int'(next_random() % 512);
+        for (int k = 0; k < heavy[index]; k++) begin
+          entry = 10'(512 + (start + 37 * k) % 512);
+          part_records[part].push_back(make_record(segment, entry, {entry, segment, 4'h5}, 1'b1, 1'b0));
+        end
+      end
+      shuffle_part(part);
+    end
+    push_parts(0, 0);
+
+    run_until_drained(200000);
+    flush_and_check(1'b0, 200000);
+    check_counters();
+    $display("sort run: %0d records, %0d fetches, %0d write-backs", u_drv.kept_count, u_mem.ar_count, u_mem.aw_count);
+    if (u_mem.ar_count <= 256)
+      fail("sort run: MISSES stayed below 256, so its second byte never counted");
+  endtask
+
   // Misses and evictions with a slow W channel and a fast R channel, so write-backs and fetches overlap
   task automatic run_evict();
     int writebacks_before_flush;
@@ -655,6 +767,118 @@ module mub_tb;
     run_until_drained(150000);
     flush_and_check(1'b0, 40000);
     check_counters();
+    run_cache_cases();
+    check_counters();
+  endtask
+
+  logic [17:0] c8_pages [8] = '{18'h02500, 18'h02501, 18'h02505, 18'h02502, 18'h02506, 18'h0250A, 18'h02503, 18'h02507};
+
+  // Cache cases of the protocol models
+  task automatic run_cache_cases();
+    logic [39:0] held_page;
+    int writebacks;
+    int fetches;
+    int same_bank;
+    u_mem.w_ready_period = 0;
+    u_mem.r_latency = 2;
+    u_mem.b_latency = 6;
+    apb_write(REG_TIMEOUT, 0);
+
+    // M4: a miss whose first record writes word 255, where entry 1023 keeps its DRAM value
+    push_entry(18'h02300, 8'd255, 2'd0);
+    push_entry(18'h02300, 8'd255, 2'd1);
+    push_entry(18'h02300, 8'd255, 2'd2);
+    for (int index = 0; index < 20; index++)
+      push_entry(18'h02300, 8'(next_random() % 255), 2'(next_random()));
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+
+    // C2: dirty victims with WREADY every fourth cycle and R beats at once after AR
+    apb_write(REG_TIMEOUT, 32'h400);
+    u_mem.w_ready_period = 4;
+    u_mem.r_latency = 0;
+    same_bank = u_mem.same_bank_fetches;
+    set_segments(18'h02200, 12, 1);
+    queue_random(3000, 5);
+    run_until_drained(150000);
+    flush_and_check(1'b0, 40000);
+    $display("C2: %0d fetches into a bank whose write-back was still open", u_mem.same_bank_fetches - same_bank);
+    if (u_mem.same_bank_fetches == same_bank)
+      fail("C2: no fetch went into a bank while its write-back was open");
+    u_mem.w_ready_period = 0;
+    u_mem.r_latency = 2;
+
+    // C3: page s is written back with its B held while its partition asks for it
+    // again. Batch 1 makes s the least recently granted of eight dirty pages, and
+    // in batch 2 the miss of u evicts s before s is requested.
+    apb_write(REG_TIMEOUT, 200);
+    push_page(18'h02404, 20);
+    for (int index = 0; index < 7; index++)
+      push_page(18'h02408 + 18'(4 * index), 20);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    cycles(400);
+    held_page = map_base + {4'b0, 18'h02404, 12'b0};
+    u_mem.hold_b_addr = held_page;
+    u_mem.hold_b_cycles = 2000;
+    push_page(18'h02400, 20);
+    push_page(18'h02404, 20);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    flush_and_check(1'b0, 60000);
+    if (u_mem.held_b_cycle <= 0)
+      fail("C3: the write-back of s never had its B held");
+    else if (u_mem.refetch_after_held_b < 0)
+      fail("C3: s was not fetched again after its held write-back");
+    else
+      $display("C3: s fetched again %0d cycles after the B that was held for 2000", u_mem.refetch_after_held_b);
+    if (!u_mem.fetches_of.exists(held_page) || u_mem.fetches_of[held_page] != 2)
+      fail("C3: s was not fetched exactly twice");
+
+    // C8: eight resident pages, NW merging a long batch on its page while NE misses
+    apb_write(REG_TIMEOUT, 0);
+    foreach (c8_pages[index])
+      push_page(c8_pages[index], 4);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+    push_page(18'h02500, 512);
+    push_page(18'h02501, 170);
+    push_page(18'h02505, 170);
+    push_page(18'h02509, 172);
+    push_page(18'h02502, 170);
+    push_page(18'h02506, 170);
+    push_page(18'h0250A, 172);
+    push_page(18'h02503, 256);
+    push_page(18'h02507, 256);
+    push_parts(0, 32);
+    run_until_drained(20000);
+    flush_and_check(1'b0, 40000);
+
+    // C9: a flush while NW holds records of a page that is not cached, with every bank clean
+    push_page(18'h02600, 60);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+
+    // and with every bank dirty
+    apb_write(REG_TIMEOUT, 100);
+    for (int index = 0; index < 8; index++)
+      push_page(18'h02700 + 18'(index), 20);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    cycles(6000);
+    apb_write(REG_TIMEOUT, 0);
+    writebacks = u_mem.aw_count;
+    fetches = u_mem.ar_count;
+    push_page(18'h02604, 60);
+    push_parts(0, 0);
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+    $display("C9: flush with every bank dirty made %0d write-backs and %0d fetch", u_mem.aw_count - writebacks, u_mem.ar_count - fetches);
+    if (u_mem.aw_count - writebacks != 9 || u_mem.ar_count - fetches != 1)
+      fail("C9: expected one eviction, one fetch and eight flush write-backs");
+    apb_write(REG_TIMEOUT, 32'h400);
   endtask
 
   // Random backpressure on every AXI channel and on the record stream
@@ -705,6 +929,55 @@ module mub_tb;
     run_until_drained(40000);
     flush_and_check(1'b0, 20000);
     check_counters();
+    run_merge_cases();
+    check_counters();
+  endtask
+
+  function automatic void push_entry(input logic [17:0] segment, input logic [7:0] word, input logic [1:0] lane);
+    u_drv.push(make_record(segment, {word, lane}, next_random(), 1'b1, 1'b0));
+  endfunction
+
+  // Merge cases of the protocol models, each a batch of its own closed by the flush
+  task automatic run_merge_cases();
+    logic [17:0] page;
+    logic [7:0]  word;
+    page = 18'h04000;
+    apb_write(REG_TIMEOUT, 0);
+
+    // M1: every record of a resident page in one word
+    for (int index = 0; index < 40; index++)
+      push_entry(page, 8'd77, 2'(next_random()));
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+
+    // M2: word a, then k other words, then word a on its next lane
+    for (int k = 1; k <= 10; k++) begin
+      word = 8'(20 * k);
+      push_entry(page, word, 2'd0);
+      for (int other = 1; other <= k; other++)
+        push_entry(page, word + 8'(3 * other), 2'(other));
+      push_entry(page, word, 2'd1);
+      run_until_drained(5000);
+      flush_and_check(1'b0, 20000);
+    end
+
+    // M3: two lanes of one word back to back, on the first page and after a page change
+    push_entry(page, 8'd90, 2'd0);
+    push_entry(page, 8'd90, 2'd1);
+    push_entry(page + 18'd4, 8'd91, 2'd2);
+    push_entry(page + 18'd4, 8'd91, 2'd3);
+    run_until_drained(5000);
+    flush_and_check(1'b0, 20000);
+
+    // C1: a full batch whose last page is the first page of the next batch,
+    // which holds one record and sorts while the misses of the first are served
+    for (int index = 0; index < 511; index++)
+      u_drv.push(make_record(18'h04200 + 18'(4 * (index % 6)), 10'(next_random()), next_random(), 1'b1, 1'b0));
+    push_entry(18'h04218, 8'd200, 2'd0);
+    push_entry(18'h04218, 8'd200, 2'd1);
+    run_until_drained(20000);
+    flush_and_check(1'b0, 40000);
+    apb_write(REG_TIMEOUT, 32'h400);
   endtask
 
   // Parity errors with records in flight behind the bad one, and the resend
@@ -826,6 +1099,22 @@ module mub_tb;
     run_until_drained(60000);
     flush_and_check(1'b0, 30000);
     check_counters();
+
+    // C7: an error on the third R beat of a fetch while a write-back is open
+    u_mem.read_error_needs_write = 1;
+    u_mem.read_error_burst = u_mem.ar_count + 2;
+    u_mem.read_error_beat = 2;
+    u_mem.error_response = 2'd2;
+    queue_random(8000, 5);
+    wait_axi_error(1'b0, 2'd2);
+    if (!u_mem.read_error_done)
+      fail("C7: the read error was not given while a write-back was open");
+    u_mem.read_error_burst = 0;
+    reset_block(40'h31_2345_6000);
+    queue_random(1500, 5);
+    run_until_drained(60000);
+    flush_and_check(1'b0, 30000);
+    check_counters();
   endtask
 
   // Idle timeout, flush under full traffic, a repeated CMD.FLUSH and an empty flush
@@ -885,6 +1174,47 @@ module mub_tb;
     if (u_mem.aw_count != writebacks)
       fail("a flush with nothing dirty wrote back a page");
     check_counters();
+
+    run_stalled_flush();
+    check_counters();
+  endtask
+
+  // NW takes every record at full rate until its second batch waits for the
+  // sort and its credits stop. Records of the other partitions sit between
+  // NW's records around the one that blocks at the head of ingress, so one
+  // of them waits behind it, and the flush comes during the stall. The flush
+  // must not start the partitions before that record has reached its own.
+  localparam int STALL_HEAD = 1035;
+
+  function automatic logic stall_neighbour(input int index);
+    return index > STALL_HEAD - 4 && index < STALL_HEAD + 6 && index % 2 != STALL_HEAD % 2;
+  endfunction
+
+  task automatic run_stalled_flush();
+    int stall;
+    int waited;
+    longint taken_before;
+    apb_write(REG_TIMEOUT, 0);
+    taken_before = u_drv.taken_count;
+    for (int index = 0; index < 3000; index++) begin
+      if (stall_neighbour(index))
+        u_drv.push(make_record(18'h07101 + 18'((index / 2) % 3), 10'(next_random()), next_random(), 1'b1, 1'b0));
+      else
+        u_drv.push(make_record(18'h07100 + 18'(4 * (index % 4)), 10'(next_random()), next_random(), 1'b1, 1'b0));
+    end
+    stall = 0;
+    waited = 0;
+    while (stall < 24 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      stall = (upd_valid && !upd_ready) ? stall + 1 : 0;
+    end
+    if (stall < 24 || !stall_neighbour(int'(u_drv.taken_count - taken_before) - 1))
+      fail($sformatf("stalled flush: the stall came after %0d records, with no record of an idle partition behind the head",
+                     u_drv.taken_count - taken_before));
+    flush_and_check(1'b1, 60000);
+    run_until_drained(40000);
+    flush_and_check(1'b0, 40000);
   endtask
 
   // Registers across clocks, with random gaps between accesses
@@ -1091,6 +1421,7 @@ module mub_tb;
     case (test)
       "workload":     run_workload();
       "data":         run_data();
+      "sort":         run_sort();
       "evict":        run_evict();
       "backpressure": run_backpressure();
       "hot":          run_hot();

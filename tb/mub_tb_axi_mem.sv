@@ -57,7 +57,12 @@ module mub_tb_axi_mem (
   int read_error_burst = 0;
   int read_error_beat = 0;
   int write_error_burst = 0;
+  logic read_error_needs_write = 0;
   logic [1:0] error_response = 2'd2;
+
+  // One write-back to this address has its B held back for hold_b_cycles
+  logic [39:0] hold_b_addr = '1;
+  int hold_b_cycles = 0;
 
   // Statistics and errors, read by the testbench
   int errors = 0;
@@ -71,6 +76,10 @@ module mub_tb_axi_mem (
   logic [39:0] last_awaddr;
   logic [39:0] error_addr;
   logic        error_on_write;
+  logic        read_error_done = 0;
+  int          fetches_of [logic [39:0]];
+  longint      held_b_cycle = -1;
+  longint      refetch_after_held_b = -1;
 
   logic [127:0] words [logic [35:0]];
   int unsigned  rng = 32'h1234_5678;
@@ -94,6 +103,16 @@ module mub_tb_axi_mem (
     for (int lane = 0; lane < 4; lane++)
       word[32*lane +: 32] = init_entry(seed, {address[39:4], 4'b0} + 40'(4 * lane));
     return word;
+  endfunction
+
+  // Words of the open write-back as they were before it, which R beats return
+  // until its B, so a fetch issued too early reads stale data
+  logic [127:0] before_b [logic [35:0]];
+
+  function automatic logic [127:0] fetch_word(input logic [39:0] address);
+    if (before_b.exists(address[39:4]))
+      return before_b[address[39:4]];
+    return read_word(address);
   endfunction
 
   function automatic int unsigned next_random();
@@ -183,6 +202,7 @@ module mub_tb_axi_mem (
       w_beats = 0;
       w_committed = 0;
       w_queue.delete();
+      before_b.delete();
       ar_count = 0;
       aw_count = 0;
       b_count = 0;
@@ -225,6 +245,11 @@ module mub_tb_axi_mem (
         write_burst_number = aw_count;
         last_awaddr = awaddr;
         b_wait = b_latency;
+        if (awaddr == hold_b_addr && hold_b_cycles > 0) begin
+          b_wait = hold_b_cycles;
+          hold_b_cycles = 0;
+          held_b_cycle = 0;
+        end
       end
 
       // Write data, which may come before its address
@@ -248,6 +273,8 @@ module mub_tb_axi_mem (
         commit_addr <= address;
         commit_old <= read_word(address);
         commit_new <= word;
+        if (!before_b.exists(address[39:4]))
+          before_b[address[39:4]] = read_word(address);
         words[address[39:4]] = word;
         w_committed++;
       end
@@ -264,6 +291,9 @@ module mub_tb_axi_mem (
         write_open = 0;
         w_beats = w_beats - BEATS;
         w_committed = 0;
+        before_b.delete();
+        if (held_b_cycle == 0 && write_addr == hold_b_addr)
+          held_b_cycle = cycle;
       end else if (write_open && w_committed == BEATS && !bvalid) begin
         if (b_wait > 0)
           b_wait--;
@@ -292,6 +322,12 @@ module mub_tb_axi_mem (
           fail("read burst issued after an error response");
         if (write_open && arid == write_id)
           same_bank_fetches++;
+        if (fetches_of.exists(araddr))
+          fetches_of[araddr]++;
+        else
+          fetches_of[araddr] = 1;
+        if (held_b_cycle > 0 && araddr == hold_b_addr && refetch_after_held_b < 0)
+          refetch_after_held_b = cycle - held_b_cycle;
         ar_owed = 0;
         read_open = 1;
         read_addr = araddr;
@@ -324,12 +360,18 @@ module mub_tb_axi_mem (
         address = read_addr + 40'(16 * r_beat);
         rvalid <= 1;
         rid <= read_id;
-        rdata <= read_word(address);
+        rdata <= fetch_word(address);
         rlast <= (r_beat == BEATS - 1);
-        if (read_burst_number == read_error_burst && r_beat == read_error_beat) begin
+        if (!read_error_needs_write && read_burst_number == read_error_burst && r_beat == read_error_beat) begin
           rresp <= error_response;
           error_addr = read_addr;
           error_on_write = 0;
+        end else if (read_error_needs_write && !read_error_done && read_error_burst > 0 && read_burst_number >= read_error_burst
+                     && r_beat == read_error_beat && write_open) begin
+          rresp <= error_response;
+          error_addr = read_addr;
+          error_on_write = 0;
+          read_error_done = 1;
         end else begin
           rresp <= 2'd0;
         end
