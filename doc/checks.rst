@@ -214,9 +214,9 @@ flat and clock run fails on them as it must.
 ==========================  ==============================================  ==================================  =======
 check                       inputs                                          figures                             verdict
 ==========================  ==============================================  ==================================  =======
-flat timing, func, slow     placed top, trial partition with its SPEF       setup -2,863.7 ps, hold -3,624.9    FAIL
-flat timing, func, fast     as above                                        setup -1,056.4 ps, hold -961.7      FAIL
-flat timing, shift, slow    as above                                        setup 30.5 ps, hold -2,841.4        FAIL
+flat timing, func, slow     placed top, trial partition with its SPEF       setup -3,736.6 ps, hold -3,568.7    FAIL
+flat timing, func, fast     as above                                        setup -1,056.3 ps, hold -940.3      FAIL
+flat timing, shift, slow    as above                                        setup 30.5 ps, hold -2,957.2        FAIL
 flat timing, shift, fast    as above                                        setup 576.1 ps, hold -886.2         FAIL
 clock groups, slow          as above                                        insertion 5,762 ps, skew 1,504      FAIL
 clock groups, fast          as above                                        insertion 2,557 ps, skew 447        FAIL
@@ -225,7 +225,7 @@ floorplan figures           placed partition, placed top                    util
 reset simulation, RTL       current RTL                                     no control output X                 PASS
 reset simulation, netlist   placed top, placed partition                    no control output X                 PASS
 cell mix, partition         placed partition                                hold 0%, SLVT 17.6%                 PASS
-cell mix, top               placed top                                      hold 0%, SLVT 15.2%                 PASS
+cell mix, top               placed top                                      hold 0%, SLVT 15.0%                 PASS
 ==========================  ==============================================  ==================================  =======
 
 One more slow func run read a top SPEF that OpenROAD wrote from its
