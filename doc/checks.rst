@@ -237,7 +237,7 @@ shows the missing tree.
 
 The bad inputs failed as listed. The SLVT swap gave 100% SLVT, the moved
 partitions channels of 15.0 um, the late source 700 ps more insertion, and
-the extra uncertainty 25,538 failing setup endpoints instead of 13,808.
+the extra uncertainty 25,538 failing setup endpoints instead of 13,830.
 
 The corridor cross-check found 17 top registers that face all four
 partitions: ``corridor_rst_n`` and the 16 bits of ``corridor_timeout``.
