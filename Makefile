@@ -13,6 +13,10 @@ export TMPDIR := /tmp
 PART_RESULTS := build/flow/mub_part/results/asap7/mub_part/base
 TOP_RESULTS := build/flow/mub_top/results/asap7/mub_top/base
 
+.DEFAULT_GOAL := test
+
+include scripts/checks.mk
+
 .PHONY: test ci lock pytest bench place-part synth-top early check-floorplan \
         model sim place signoff
 
