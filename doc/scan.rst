@@ -118,7 +118,8 @@ has no second stage. At the top the five synchronizers are in chain 5
 The two clock gates of the bus stages (``mub_icg``) take ``scan_en`` on SE,
 so their 576 data flops are clocked in every shift cycle. In ``scan_mode`` a
 mux bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` reach the
-flops directly and the tester holds them inactive while shifting.
+flops directly. Being synchronous, they act through D only, so a shift
+ignores them, and the tester holds them steady.
 
 Flow
 ----
@@ -190,8 +191,9 @@ Results
 =========================================  ======  ======  ========  ======
 netlist                                    chain   length  measured  result
 =========================================  ======  ======  ========  ======
-mub_part after the clock tree              0       2,454   2,454     PASS
-mub_part after the clock tree              1       2,453   2,453     PASS
+mub_part routed (6_final.v)                0       2,454   2,454     PASS
+mub_part routed (6_final.v)                1       2,453   2,453     PASS
+mub_part routed, chain 0 broken            0       2,454   2,453     FAIL
 mub_part placed, chain 1 broken            1       2,453   2,452     FAIL
 mub_top after the resizer                  0 to 5  3,275   3,275     PASS
 mub_top after the resizer                  6, 7    3,274   3,274     PASS
@@ -199,10 +201,13 @@ mub_top after the resizer                  8       84      84        PASS
 mub_top after the resizer, chain 3 broken  3       3,275   3,274     FAIL
 =========================================  ======  ======  ========  ======
 
-The top runs use the partition netlist after the clock tree for all four
-partitions. The top netlist after the resizer holds the 975 buffers that it
-put on long nets, the scan wires among them. Both broken runs exit with 1,
-and every other chain in them passes.
+The partition was taken through routing in a copy of the flow with the
+stitch hooked in (no routing violations left). Its final netlist holds the
+clock tree and 4,853 hold buffers. The top runs use that routed netlist for
+all four partitions, with the top netlist after the resizer, which holds the
+975 buffers that the resizer put on long nets, the scan wires to the north
+partitions among them. Every broken run exits with 1, and every other chain
+in it passes.
 
 The partition takes about 50 s, most of it in the Verilator build, and the
 top about 5 minutes.
@@ -225,5 +230,6 @@ What is not covered
   described above.
 - Synchronizer first stages are found by instance name. A synchronizer
   built outside ``mub_sync`` and ``mub_rst_sync`` would not be kept in order.
-- The figures above come from placed databases and from the partition after
-  the clock tree. Neither level had been routed when they were taken.
+- The partition figures come from a routed copy of the flow, but the top was
+  simulated only after its resizer, because its detailed placement was not
+  yet legal. The top's chain lengths can still move by a few flops.
