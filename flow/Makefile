@@ -100,6 +100,8 @@ synth-top: $(TOP)/1_synth.odb
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 
+include part_backend.mk
+
 # Abstract of the partition for the top: its LEF and a Liberty view per
 # corner, each written in a session with that corner alone. Until the
 # partition is routed, the views come from the placed database.

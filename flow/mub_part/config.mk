@@ -52,3 +52,16 @@ export MAX_ROUTING_LAYER = M6
 # Two scan chains, stitched by location before the resizer, which then
 # buffers the long scan wires
 export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree
+# The tree is built on the registers alone. The SRAM clock pins join it
+# afterwards, and the constraints are read again before repair, because the
+# port budgets follow the tree's mean arrival.
+export PRE_CTS_TCL = $(MUB_SCRIPTS)/cts_part.tcl
+export POST_CTS_TCL = $(MUB_SCRIPTS)/post_cts_part.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing reads hold inside the partition 4 to 6 ps worse than this
+# flow does, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10

@@ -1,0 +1,44 @@
+# Back end of mub_part: clock tree, routing, finishing, GDS and reports
+
+PART_CTS_IN := $(addprefix $(SCRIPTS)/,cts_part.tcl post_cts_part.tcl)
+PART_ROUTE_IN :=
+PART_FINISH_IN :=
+
+$(eval $(call stamp_rule,mub_part,cts,Clock tree,$(PART_CTS_IN)))
+$(eval $(call stamp_rule,mub_part,route,Routing,$(PART_ROUTE_IN)))
+$(eval $(call stamp_rule,mub_part,finish,Finishing,$(PART_FINISH_IN)))
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamp,mub_part,cts)
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-cts
+
+$(PART)/5_1_grt.odb: $(PART)/4_cts.odb $(call stamp,mub_part,route)
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-5_1_grt
+
+$(PART)/5_route.odb: $(PART)/5_1_grt.odb
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART)/6_final.odb: $(PART)/5_route.odb $(call stamp,mub_part,finish)
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-finish
+
+$(PART)/6_final.gds: $(PART)/6_final.odb
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-gds
+
+.PHONY: cts-part grt-part route-part finish-part gds-part
+cts-part: $(PART)/4_cts.odb
+grt-part: $(PART)/5_1_grt.odb
+route-part: $(PART)/5_route.odb
+finish-part: $(PART)/6_final.odb
+gds-part: $(PART)/6_final.gds
+
+# The top reads the routed partition's views once the back end exists.
+PART_ABSTRACT_SOURCE ?= 6_final
+
+# Slack, clock latency by sink group and cells of one stage, a session per
+# corner: make report-part PART_REPORT_STAGE=4_cts
+PART_REPORT_STAGE ?= 6_final
+.PHONY: report-part
+report-part: $(PART)/$(PART_REPORT_STAGE).odb
+	for corner in slow fast; do \
+	  $(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run CORNERS=$$corner MUB_REPORT_STAGE=$(PART_REPORT_STAGE) \
+	    RUN_SCRIPT=$(SCRIPTS)/report_backend_part.tcl RUN_LOG_NAME_STEM=report_$(PART_REPORT_STAGE)_$$corner || exit 1; \
+	done
