@@ -13,7 +13,9 @@ import mub_model as mm  # noqa: E402
 SEED = 0x5EED_0001
 MAP_BASE = 0x0A_8000_0000
 RECORDS = 5000
-SEGMENTS = [0x01C40, 0x01C41, 0x01C42, 0x01C43, 0x3FF0C, 0x3FF0D, 0x3FF0E, 0x3FF0F]
+# The two NW segments differ only in digit 2, so a batch merged before its
+# last sort pass asks for each page many times and HITS tells
+SEGMENTS = [0x01C40, 0x01C41, 0x01C42, 0x01C43, 0x3EC40, 0x3FF0D, 0x3FF0E, 0x3FF0F]
 HOT_ENTRIES = [(0x01C40, 5), (0x01C40, 517), (0x3FF0F, 1023)]
 BAD_POSITIONS = [1000, 2500, 2501, RECORDS - 1]
 

@@ -810,7 +810,11 @@ module mub_tb;
 
     // C3: page s is written back with its B held while its partition asks for it
     // again. Batch 1 makes s the least recently granted of eight dirty pages, and
-    // in batch 2 the miss of u evicts s before s is requested.
+    // in batch 2 the miss of u evicts s before s is requested. Every other bank
+    // is dirty by then, so the miss of s also waits for that B to free the write
+    // channel, and its AR follows the read-out of the next dirty victim. We know
+    // of no sequence with a clean idle bank at that point, so the wait for the
+    // write-back of the same segment is never the only thing that holds the AR.
     apb_write(REG_TIMEOUT, 200);
     push_page(18'h02404, 20);
     for (int index = 0; index < 7; index++)

@@ -213,5 +213,13 @@ def test_data_run_hits_every_partition_and_batch_boundary():
     assert sum(not mm.parity_ok(record) for record in stream) == len(gen_cases.BAD_POSITIONS)
 
 
+
+def test_data_run_has_two_segments_that_only_the_last_sort_pass_separates():
+    northwest = [s for s in gen_cases.SEGMENTS if mm.partition_of(s) == 0]
+    assert len(northwest) == 2
+    assert northwest[0] & 0xFFF == northwest[1] & 0xFFF
+    assert northwest[0] >> 12 != northwest[1] >> 12
+
+
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-q"]))
