@@ -22,17 +22,17 @@ First review
      - A bus stage whose valid flop sits behind its own clock gate keeps valid high with the gate closed, so one beat leaves again in every later cycle.
      - high
      - Valid flops are clocked every cycle. Only the 288 data flops of a stage are gated, by the valid entering it.
-     - test=bus
+     - bus checker in every run (beats with gaps), test=workload
    * - R2
      - The engine owns a fetch bank and a write-back bank at once. With owner-only select both banks take its requests, and W beats carry the two pages ORed together.
      - high
      - Engine requests carry a bank index, and an engine-owned bank takes only its own index. Engine read data is selected by the index of its outstanding read.
-     - cache model; test=miss
+     - cache model; test=evict (C4, C5)
    * - R3
      - A fetch into a dirty victim starts while the write-back is still reading it out; with a slow W channel the new page overwrites words not yet sent.
      - high
      - The AR of a fetch into a victim bank waits until the victim's last word has been read out.
-     - cache model; test=miss
+     - cache model; test=evict (C2, slow W with fast R)
    * - R4
      - A bank changes owner while the old owner's last request is in flight, and the engine's last write is dropped.
      - medium
@@ -42,22 +42,22 @@ First review
      - Two hot entries in different words of one page, interleaved after the sort, stall the merge about 4 cycles a record and throughput falls below one update per cycle.
      - medium
      - The merge keeps about four words in flight and combines into any slot whose write is not issued.
-     - test=hot; merge model
+     - test=hot (two hot entries, throughput printed); merge model
    * - R6
      - rst_n with bursts open: stale R beats and B responses of the old bursts are taken for new ones. The same on an error path reset.
      - high
      - The AXI port's reset is rst_n and the fabric resets with it. On an error response every issued burst is completed before the engine stops.
-     - test=axi_error; test=reset
+     - test=axi_error (rst_n mid-burst, R and B errors, C7); test=reset
    * - R7
      - rst_n clears the bus valid flops; beats in the stages or sent during reset are lost.
      - high
      - rst_n does not touch the bus.
-     - test=bus; four-state reset simulation
+     - test=reset (rst_n during bus traffic); scripts/reset_xsim.py
    * - R8
      - Flush under continuous traffic never finds all partitions idle.
      - medium
      - Flush is a barrier: upd_ready is low from the command until the last B response.
-     - test=flush
+     - test=flush (flush under full traffic)
    * - R9
      - A bad-parity record is dropped after the handshake, and a later resend can overwrite a newer update.
      - high
@@ -67,22 +67,22 @@ First review
      - Partitions leave reset later than the top, so records are taken while a partition is still in reset.
      - medium
      - Every clk register enters and leaves reset on the same edge; ready outputs are low while any is in reset.
-     - test=reset; upd_ready assertion in the testbench
+     - test=reset (minimum length, random start, first-cycle access); the bench fails any cycle with upd_ready at 1 in reset
    * - R11
      - About 1,800 horizontal nets cross the spine against about 1,770 usable tracks with 14 um corridors.
      - medium
      - Corridors of 20 um, spine 124 um, top 426 x 278 um; the plan counts tracks at every cut.
-     - top global route; track count in plan.rst
+     - top global route (open, see runs/); track count in plan.rst
    * - R12
      - SRAMs clocked 40 ps early spend skew and leave about 10 ps of hold margin at FF.
      - medium
      - SRAM clock pins are balanced with their registers, and each SRAM input gets a delay cell.
-     - flat hold at FF; skew per sink group; hold-buffer area
+     - scripts/flat_timing.tcl at FF; scripts/clock_groups.tcl; scripts/cell_mix.py
    * - R13
      - With sparse M7 landings the drop along partition M6 straps reaches 1.9%, and neither level's run sees it.
      - medium
      - M7 straps at most 25 um apart; the partition's IR run is fed only at the landing points.
-     - IR runs of both levels
+     - signoff ir of both levels, the partition fed at its landing points (power.sources)
 
 Second review
 -------------
@@ -100,14 +100,14 @@ Second review
      - A record taken in the cycle before the flush command is still in the ingress hop when cfg_flush reaches an empty partition, which reports idle; the flush completes without the record.
      - high
      - cfg_flush rises only after every credit has returned, and each partition answers with sts_flushed for that flush instead of the top sampling sts_idle.
-     - test=flush
+     - test=flush (under full traffic, so records are taken up to the edge at which upd_ready falls; flush during a hot-partition stall)
    * - S2
      - After a parity error on record N, record N+1 has already been taken; after the clear the resent N arrives after N+1 and wins over it.
      - high
      - Records taken after the bad one are discarded until the clear, PERR_INDEX names the bad record, and the FTL resends from it in order.
-     - test=parity
+     - test=parity (full traffic, a record in flight behind the bad one, resend)
    * - S3
      - Port budgets count from a clock arrival of about 480 ps that neighbours are never told of; a neighbour clocked at 300 ps races hold on the bus by about 180 ps.
      - medium
      - A port clock arrival and tolerance at each corner is a condition on neighbours, used as I/O latency and checked at both ends of the tolerance.
-     - see budgets.rst
+     - flow/constraints/port_arrival_check.tcl, run on a routed level; budgets.rst
