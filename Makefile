@@ -30,9 +30,9 @@ lock:
 pytest:
 	python3 -m pytest -q tests
 
-# Testbench on the RTL, with mutants once the bench passes
+# Testbench on the RTL, with coverage and mutants
 bench:
-	signoff run signoff/mub_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run signoff/mub_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # Partition through placement, top through synthesis
 place-part:
