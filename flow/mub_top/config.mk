@@ -42,6 +42,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export MUB_CHANNEL = 10
 export MUB_CORRIDOR = 20
 export MUB_BANK_CHANNEL = 10
+
+# Half width of the M7 band over the middle of each partition row that is
+# kept free of straps for the AXI and APB signals
+export MUB_M7_BAND = 16
 export PRE_FLOORPLAN_TCL = $(MUB_SCRIPTS)/outline_top.tcl
 export FOOTPRINT_TCL = $(MUB_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(MUB_SCRIPTS)/scan_replace.tcl

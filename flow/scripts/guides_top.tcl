@@ -20,28 +20,30 @@ set pair [expr {2 * $bank_width + $::env(MUB_BANK_CHANNEL)}]
 set strip_west [expr {$width / 8 + $pair / 2 + 3}]
 set strip_east [expr {$strip_west + 6}]
 
-# Unit name, box in um, instance patterns and exceptions. Ingress sits at
-# the west end beside its pins, while its hop registers stay free to follow
-# their partitions. Bus stage 1 is a strip in the west third and stage 2 one
-# in the east third. Each box holds its cells at 15 to 35%.
+# Unit name, box in um, instance name prefixes and exceptions. Ingress sits
+# at the west end beside its pins, while its hop registers stay free to
+# follow their partitions. Bus stage 1 is a strip in the west third and
+# stage 2 one in the east third. Each box holds its cells at 15 to 35%.
+# Bank registers held in their pair's register channel doubled the global
+# route overflow in the bank row, so they are left to the placer.
 set guides [list \
-  ingress [list 2 $middle_y 28 $spine_top] {u_ingress/*} {u_ingress/u_hop_*} \
-  bus_stage1 [list $strip_west $spine_bottom $strip_east $spine_top] {u_dma/stage1_* u_dma/u_icg_stage1*} {} \
+  ingress [list 2 $middle_y 28 $spine_top] {u_ingress/} {u_ingress/u_hop_} \
+  bus_stage1 [list $strip_west $spine_bottom $strip_east $spine_top] {u_dma/stage1_ u_dma/u_icg_stage1} {} \
   bus_stage2 [list [expr {$width - $strip_east}] $spine_bottom [expr {$width - $strip_west}] $spine_top] \
-    {u_dma/stage2_* u_dma/dma_out_* u_dma/u_icg_stage2*} {}]
+    {u_dma/stage2_ u_dma/dma_out_ u_dma/u_icg_stage2} {}]
 
 # The AXI engine, cache and APB port get no box. Their pins in the middle
 # of the north and south edges pull them to the middle of the spine, and a
 # fence there also pushed out the crossbar logic that shares the gap between
 # the middle bank pairs, which detailed placement could not legalize
 # (DPL-0034 on 439 cells). Their placement is reported instead.
-foreach {name patterns} {engine {u_axi/* u_cache/*} apb {u_apb/*}} {
+foreach {name prefixes} {engine {u_axi/ u_cache/} apb {u_apb/}} {
   set count 0
   set sum_x 0.0
   set sum_y 0.0
   foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
         lassign [$inst getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -61,21 +63,23 @@ foreach {name patterns} {engine {u_axi/* u_cache/*} apb {u_apb/*}} {
 # check). So the members of a unit are mapped from where the placer put them
 # into their box, keeping their order, and detailed placement legalizes them
 # there without a fence.
-foreach {name box patterns exceptions} $guides {
+# Instance names carry escaped brackets (g_bank\[0\]), which are dropped
+# before the prefixes are compared.
+foreach {name box prefixes exceptions} $guides {
   set members {}
   foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
+    set inst_name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
     set wanted 0
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
         set wanted 1
       }
     }
-    foreach pattern $exceptions {
-      if {[string match $pattern $inst_name]} {
+    foreach prefix $exceptions {
+      if {[string first $prefix $inst_name] == 0} {
         set wanted 0
       }
     }

@@ -23,7 +23,7 @@ proc keep_out {layer x0 y0 x1 y1} {
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-set band 16.0
+set band $::env(MUB_M7_BAND)
 set middle [expr {$width / 2}]
 # The M5 and M6 blockages stop 0.6 um short of the spine, so that the rails
 # on its edge rows still get their vias.
@@ -41,7 +41,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 2.0
+# M7 straps alternate between the rails every 6 um, and one sits 1 um
+# outside the west edge of the band (pdngen moves straps by up to 0.27 um and
+# drops one that touches a blockage). On a partition's M6 straps the last
+# landing of each rail is then at most 20 um from the partition's inner end.
+set m7_offset [expr {fmod($middle - $band - 1.0, 12.0) - 0.272}]
+if {$m7_offset < 0} {
+  set m7_offset [expr {$m7_offset + 12.0}]
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -63,7 +63,9 @@ place_row [ports dma_in_*] M4 west [expr {$middle_y - 4}] [expr {$spine_bottom +
 # East: bus out across the spine
 place_row [ports dma_out_*] M4 east [expr {$spine_top - 4}] [expr {$spine_bottom + 4}]
 
-# North: AXI4 on every M7 track of the strap-free band over the channel
+# North: AXI4 on every M7 track in the middle of the strap-free band. Spread
+# over the whole band on two of three tracks, the overflow along the north
+# edge grew from 669 to 2,271.
 set axi [ports m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r*]
 set half [expr {0.064 * ([llength $axi] - 1) / 2}]
 place_row $axi M7 north [expr {$middle_x - $half}] [expr {$middle_x + $half}]
