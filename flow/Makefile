@@ -29,10 +29,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(2)' SDC_FILE=$(3) MUB_SDC=$(3)
 
-# Lines of one section of config.mk; the lines above the first section
-# belong to synthesis.
-section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {s = substr($$0, 3)} \
-  (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
+# Setting lines of one section of config.mk, comments left out; the lines
+# above the first section belong to synthesis. The dollars are doubled twice,
+# since the stamp rule passes through call and eval.
+section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$$$/ {s = substr($$$$0, 3)} \
+  !/^\#/ && (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
 
 # A stage runs again when the content of its inputs changes. Its stamp holds
 # a hash of its section of config.mk and its files, and is rewritten only when

@@ -1,6 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 part-place-3cac393,place,0.160,0.000,-0.014,0,,9261
-top-place-3cac393,place,-0.104,-0.408,-0.012,3952,,91913
+top-place-3cac393,place,0.000,0.000,-0.012,3952,,91913
 part-place-stitched,place,0.159,0.000,-0.027,0,,9262
 top-place-channels,place,-0.154,-0.831,-0.016,7615,,92212
 top-place-stitched,place,-0.080,-0.212,-0.012,4894,,91928

@@ -65,7 +65,7 @@ place_row [ports dma_out_*] M4 east [expr {$spine_top - 4}] [expr {$spine_bottom
 
 # North: AXI4 on every M7 track in the middle of the strap-free band. Spread
 # over the whole band on two of three tracks, the overflow along the north
-# edge grew from 669 to 2,271.
+# edge grew from 674 to 2,271.
 set axi [ports m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r*]
 set half [expr {0.064 * ([llength $axi] - 1) / 2}]
 place_row $axi M7 north [expr {$middle_x - $half}] [expr {$middle_x + $half}]
