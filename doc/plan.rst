@@ -209,12 +209,23 @@ scan, tree and repair, plus eight 256x64 SRAMs of 16.72 x 42 um (5,618 um2).
 At 54% the core is (3,100 + 5,618) / 0.54 = 16,100 um2, say 208 x 77 um. The
 first synthesis replaces the cell estimate, and the core is then sized from it.
 
+The first synthesis gave 3,188 um2 of cells before scan, tree and repair
+(run ``part-place-3cac393``). The outline script adds 358 um2 for the scan
+flops, 15% for tree and repair and 2% for taps, which gives about 4,160 um2 of
+routed cells. With the SRAMs at 54% over a 205.8 um wide core the partition
+is 208 x 90.18 um, 13 um taller than the first cut, and the logic band is
+about 46 um instead of 35. The top grows with it to 426.06 x 304.56 um, with
+the spine kept at 124.2 um and 10.0 um channels between the partitions of a
+row.
+
 The eight SRAMs stand in one row along the outer edge as four facing pairs, one
 buffer a pair, with their pins (M4, on one long edge) facing a pin channel of
 about 10 um inside each pair. Each pair is 16.72 + 10 + 16.72 = 43.4 um wide, so
 the row is 174 um, and the pairs stand back to back. The logic band of about 35
 um lies along the spine edge. Signal pins are on M5 along the spine edge, with
-clk at its middle. Macros can only stand in R0, MY, MX or R180, since M4 is
+clk at its middle (x = 104 um). West of clk lie the ingress, page, config,
+status and reset pins, with scan near the west corner; east of clk lie the
+word pins, with each ``mem_wdata`` bit beside its ``mem_rdata`` bit. Macros can only stand in R0, MY, MX or R180, since M4 is
 horizontal. The south partitions are the same abstract mirrored about x (MX).
 
 Top
