@@ -34,10 +34,11 @@ gds-part: $(PART)/6_final.gds
 PART_ABSTRACT_SOURCE ?= 6_final
 
 # Slack, clock latency by sink group and cells of one stage, a session per
-# corner: make report-part PART_REPORT_STAGE=4_cts
+# corner: make report-part PART_REPORT_STAGE=4_cts. It reads the database as
+# it stands and builds nothing.
 PART_REPORT_STAGE ?= 6_final
 .PHONY: report-part
-report-part: $(PART)/$(PART_REPORT_STAGE).odb
+report-part:
 	for corner in slow fast; do \
 	  $(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run CORNERS=$$corner MUB_REPORT_STAGE=$(PART_REPORT_STAGE) \
 	    RUN_SCRIPT=$(SCRIPTS)/report_backend_part.tcl RUN_LOG_NAME_STEM=report_$(PART_REPORT_STAGE)_$$corner || exit 1; \

@@ -4,3 +4,4 @@ top-place-3cac393,place,0.000,0.000,-0.012,3952,,91913
 part-place-stitched,place,0.159,0.000,-0.027,0,,9262
 top-place-channels,place,-0.154,-0.831,-0.016,7615,,92212
 top-place-stitched,place,-0.080,-0.212,-0.012,4894,,91928
+part-route-3cac393,gds,0.130,0.000,0.007,0,0,9593
