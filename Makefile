@@ -38,8 +38,9 @@ bench:
 place-part:
 	$(MAKE) -C flow place-part
 
+# CI has no routed partition, so the top reads the placed partition's views.
 synth-top:
-	$(MAKE) -C flow synth-top
+	$(MAKE) -C flow synth-top PART_ABSTRACT_SOURCE=3_place
 
 early:
 	signoff run signoff/mub_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_part
