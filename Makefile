@@ -40,6 +40,7 @@ place-part:
 
 # CI has no routed partition, so the top reads the placed partition's views.
 synth-top:
+	$(MAKE) -C flow abstract-part PART_ABSTRACT_SOURCE=3_place
 	$(MAKE) -C flow synth-top PART_ABSTRACT_SOURCE=3_place
 
 early:
