@@ -77,7 +77,7 @@ floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 
 # Top
-TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) $(SCRIPTS)/synth_keep_top.tcl
 TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl pdn_top.tcl pdn_band.tcl)
 TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl $(SCRIPTS)/scan_stitch.tcl $(PART)/scan_chains.txt
 

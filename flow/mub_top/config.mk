@@ -37,6 +37,7 @@ export ABC_AREA = 0
 # Cells keep their module's name, which the placement guides follow.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(MUB_SCRIPTS)/synth_keep_top.tcl
 
 # Floorplan
 export MUB_CHANNEL = 10
