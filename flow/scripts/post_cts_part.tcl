@@ -29,9 +29,9 @@ foreach pin [all_registers -clock_pins] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isOutputSignal]} {
-      dict set leaves [[$load getInst] getName] [$load getInst]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
   }
 }
