@@ -45,7 +45,7 @@ synth-top:
 
 early:
 	signoff run signoff/mub_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_part
-	signoff run signoff/mub_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/early_top
+	signoff run signoff/mub_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 check-floorplan:
 	python3 scripts/check_floorplan.py
