@@ -47,8 +47,9 @@ early:
 	signoff run signoff/mub_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_part
 	signoff run signoff/mub_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
+# The top's channels and pins are held by the same script in make place.
 check-floorplan:
-	python3 scripts/check_floorplan.py
+	openroad -python -no_splash -exit scripts/check_floorplan.py mub_part $(PART_RESULTS)/3_place.odb
 
 model:
 	$(MAKE) -C protocol model
@@ -57,4 +58,4 @@ sim:
 	$(MAKE) -C tb all
 
 place:
-	$(MAKE) -C flow place-part place-top
+	$(MAKE) -C flow place-part place-top check-floorplan
