@@ -123,8 +123,10 @@ abstract-part: $(PART_VIEWS)
 report-place-part: $(PART)/3_place.odb
 	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
-report-place-top: $(TOP)/3_place.odb
-	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+# The top's report reads the placed database as it stands and builds nothing,
+# since its prerequisites reach back through the partition's views.
+report-place-top:
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run RUN_SCRIPT=$(SCRIPTS)/report_place_top.tcl RUN_LOG_NAME_STEM=3_report_place
 
 # Floorplan and scan targets of the placed levels
 .PHONY: check-floorplan

@@ -41,7 +41,12 @@ export SYNTH_CANONICALIZE_TCL = $(MUB_SCRIPTS)/synth_keep_top.tcl
 
 # Floorplan
 export MUB_CHANNEL = 10
-export MUB_CORRIDOR = 20
+
+# Corridors of 26 um instead of the first cut's 20. Over a bank only M6 runs
+# horizontally, and the cut over the west bank of the third pair carries
+# about 2,200 nets. With 20 um corridors it offers 1,910 M4 and M6 tracks
+# after the router's quarter off, and with 26 um 2,220.
+export MUB_CORRIDOR = 26
 export MUB_BANK_CHANNEL = 10
 
 # Half width of the M7 band over the middle of each partition row that is
@@ -65,3 +70,6 @@ export POST_GLOBAL_PLACE_TCL = $(MUB_SCRIPTS)/guides_top.tcl
 # Nine scan chains, eight of them through the partitions' own two, stitched
 # by location once the guides have moved the units
 export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(MUB_SCRIPTS)/routing_layers_top.tcl

@@ -91,6 +91,71 @@ foreach {name box prefixes exceptions} $guides {
     utl::error FLW 121 "Guide $name matches no instance."
   }
 
+  # Buffer chains go with their flops: the output inverter and buffers to the
+  # next flop, and the input buffers from a port. SDFH has only QN, so every
+  # bus bit leaves its flop through an inverter, and the global placer also
+  # buffered the bus where it had put the stages. Left behind at x = 225 to
+  # 300 um, those cells carried the bus across the east bank pair two more
+  # times.
+  set taken [dict create]
+  foreach inst $members {
+    dict set taken $inst 1
+  }
+  set followers {}
+  set work $members
+  while {$work ne {}} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set load_name [string map {\\ {}} [$load_inst getName]]
+        set excluded [dict exists $taken $load_inst]
+        foreach prefix $exceptions {
+          if {[string first $prefix $load_name] == 0} {
+            set excluded 1
+          }
+        }
+        if {!$excluded && [$load isInputSignal] && [regexp {^(INV|BUF)} [[$load_inst getMaster] getName]]} {
+          dict set taken $load_inst 1
+          lappend followers $load_inst
+          lappend work $load_inst
+        }
+      }
+    }
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set chain {}
+      while {[$net getBTerms] eq {}} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set chain {}
+          break
+        }
+        set driver_inst [$driver getInst]
+        if {![regexp {^(INV|BUF)} [[$driver_inst getMaster] getName]] || [dict exists $taken $driver_inst]} {
+          set chain {}
+          break
+        }
+        lappend chain $driver_inst
+        set net [[$driver_inst findITerm A] getNet]
+      }
+      foreach driver_inst $chain {
+        dict set taken $driver_inst 1
+        lappend followers $driver_inst
+      }
+    }
+  }
+  lappend members {*}$followers
+
   set x_low inf
   set y_low inf
   set x_high -inf
@@ -122,4 +187,5 @@ foreach {name box prefixes exceptions} $guides {
   }
   puts [format "Guide %s: %.1f %.1f %.1f %.1f um, %d cells, %.0f%% of the box" $name $x0 $y0 $x1 $y1 \
     [llength $members] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+  puts "Guide $name: [llength $followers] output inverters and buffers follow their flops"
 }
