@@ -109,9 +109,18 @@ The two failures:
 
 The landing points were taken from the top's floorplan of the same hour.
 The top's M7 straps then moved by 4 um in a new build of its floorplan. A
-second run with the new points and ``--record`` read 0.78% (5.5 mV) and
-failed ``rtl`` alone, since the pending row for it was added while that run
-was under way.
+second run with the new points (272 for VDD, 289 for VSS) and ``--record``
+read 0.78% (5.5 mV) and failed ``rtl`` alone, since the pending row for it
+was added while that run was under way.
+
+A third run failed ``equiv`` and ``record`` as well, because the flow's
+results folder had meanwhile been synthesized again from the current RTL
+(23,432 cells), so the synthesized netlist was no longer the routed one's.
+The 3cac393 synthesis and its first floorplan step were written back with
+the same ``PART_RTL``, and came out identical in size to the originals. The
+fourth run ends in::
+
+    SIGNOFF OPEN mub_part (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Own checks
 ----------
@@ -153,10 +162,10 @@ router violations                              0
 What is open
 ------------
 
-The database does not match the current RTL, which is about 5% larger in
-synthesized cell area (3,233 against 3,073 um2). Built again, the outline
-rule would make the die about 1.7 um taller, and the top's floorplan would
-move with it. Flat timing and the clocks across both levels wait for a routed
+The database does not match the current RTL. Synthesized from it, the
+partition has 3,347 um2 of cells against 3,188 um2, and the outline rule gives
+a die of 208 x 92.07 um instead of 90.18 um, so the top's floorplan would move
+with it. Flat timing and the clocks across both levels wait for a routed
 top. The SRAM paths rest on the kit's typical-only model, so their slack is
 an estimate. The hold margin at FF (7 ps) is small against the 4 to 6 ps by
 which flat timing reads hold inside a block worse.
