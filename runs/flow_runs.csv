@@ -5,3 +5,6 @@ part-place-stitched,place,0.159,0.000,-0.027,0,,9262
 top-place-channels,place,-0.154,-0.831,-0.016,7615,,92212
 top-place-stitched,place,-0.080,-0.212,-0.012,4894,,91928
 part-route-3cac393,gds,0.130,0.000,0.007,0,0,9593
+top-place-corridors,place,-0.028,-0.028,-0.016,1803,,92072
+top-place-axi-band,place,0.001,0.000,-0.014,3195,,92061
+top-place-m7-quarter,place,0.003,0.000,-0.016,1803,,92072

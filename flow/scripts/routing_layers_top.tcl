@@ -1,9 +1,8 @@
 # Global routing layers and capacities of the top
 
+# A quarter off every layer. M7 at full capacity changed nothing (1,803
+# overflowed edges either way), because the router gives M7 no capacity over
+# the partitions, so the AXI pins there reach the channel sideways whatever
+# M7 is set to.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
-
-# M7 at full capacity. It carries only the AXI and APB pins, one a track over
-# the strap-free band, straight down to the spine, and a quarter off made
-# the router turn 100 of them sideways into the blocked partition edge.
-set_global_routing_layer_adjustment M7 0
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
