@@ -23,6 +23,9 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 PART := $(call results,mub_part)
 TOP := $(call results,mub_top)
 
+# Partition views that the top reads, defined ahead of the rules that use them
+PART_VIEWS := $(PART)/mub_part.lef $(PART)/mub_part_slow.lib $(PART)/mub_part_typical.lib $(PART)/mub_part_fast.lib
+
 # ORFS for one level: level, RTL, SDC
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
@@ -107,7 +110,6 @@ include part_backend.mk
 # corner, each written in a session with that corner alone. Until the
 # partition is routed, the views come from the placed database.
 PART_ABSTRACT_SOURCE ?= 3_place
-PART_VIEWS := $(PART)/mub_part.lef $(PART)/mub_part_slow.lib $(PART)/mub_part_typical.lib $(PART)/mub_part_fast.lib
 
 $(PART_VIEWS) &: $(PART)/$(PART_ABSTRACT_SOURCE).odb $(SCRIPTS)/abstract.tcl
 	for corner in slow typical fast; do \
