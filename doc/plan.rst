@@ -231,7 +231,7 @@ horizontal. The south partitions are the same abstract mirrored about x (MX).
 Top
 ~~~
 
-The top is about 426 x 278 um. NW and NE sit along the north edge, SW and SE
+The first cut of the top is about 426 x 278 um. NW and NE sit along the north edge, SW and SE
 along the south edge, with 10 um channels between the two of a row (12 um at
 most). The spine between the rows is about 124 um tall: a north corridor of
 about 20 um for the NW and NE interface registers, a row of 84 um with the
@@ -246,8 +246,8 @@ to M6.
 Spine tracks
 ~~~~~~~~~~~~
 
-Horizontal spine tracks are the scarce resource (R11). At any vertical cut
-through the spine these nets cross:
+Horizontal spine tracks are the scarce resource (R11). The first cut counted
+the nets that cross any vertical cut through the spine:
 
 =====================================  =======
 group                                  nets
@@ -264,20 +264,35 @@ The horizontal layers are M2, M4 and M6 (pitches 36, 48 and 64 nm). Over a
 bank only M6 is free, since the SRAMs block M1 to M4. M2 carries cell wiring,
 and we don't count it.
 
+The placed top showed the count to be low. At the worst cut (x = 250 um,
+across the west bank of the third pair) 2,199 nets cross once the bus runs
+straight (run ``top-place-corridors``): bus 288, partition requests 486, bank
+read data 495, returns and their select logic 365, engine 246, bank registers
+143, ingress 107 and 69 others. The bank read data and the bank registers were
+missing from the first count. The corridors therefore grew from 20 to 26 um,
+and the spine from 124 to 136 um:
+
 ==================  ======  ===================  =======
 section             height  layers               tracks
 ==================  ======  ===================  =======
-north corridor      20 um   M4 + M6              729
+north corridor      26 um   M4 + M6              947
 bank row            84 um   M6                   1,312
-south corridor      20 um   M4 + M6              729
-spine               124 um                       2,770
+south corridor      26 um   M4 + M6              947
+spine               136 um                       3,206
 ==================  ======  ===================  =======
 
-After the router's 0.25 derate about 2,080 tracks remain for 1,756 nets, 84%
-of them. A cut through a register channel between bank pairs adds M4 over the
-channel's 84 um. The power grid's M6 straps in the spine come off this count;
-the global route of the top must show no overflow, and its congestion map is
-kept with each run.
+The spine's M6 power straps take 250 of these, which leaves 2,962 tracks at the
+cut, or 2,222 after the router's 0.25 derate, for 2,199 nets. The corridors'
+M2 adds about 1,190 tracks that the router also uses. With the bus stages'
+inverters and buffers held in their strips, so that the bus crosses each cut
+once, the spine's global-route overflow fell from 4,194 edges to 7. The top is
+426.06 x 316.44 um, which makes its aspect ratio 1.35 against the 1.5 of the
+first cut.
+
+The north edge still overflows (1,796 edges). The global router gives M7 no
+capacity over the partitions, although their abstract obstructs only M1 to
+M6, so every AXI net whose pin stands over a partition turns into the 10 um
+channel between NW and NE, which has 156 M7 tracks for 410 pins.
 
 Power
 -----
