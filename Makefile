@@ -4,7 +4,8 @@
 #   make model       protocol models (needs rumur; outside CI)
 #   make sim         testbench runs on the RTL with Verilator
 #   make place       both levels through placement
-#   make signoff     every level from a clean checkout to GDS, then sign-off
+#   make signoff     partition to GDS and top to placement from a clean
+#                    checkout, then sign-off of both levels and the own checks
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -59,3 +60,12 @@ sim:
 
 place:
 	$(MAKE) -C flow place-part place-top check-floorplan
+
+# The top's back end after placement is not written yet, so its sign-off run
+# fails on the missing routed database until it is.
+signoff:
+	$(MAKE) -C flow gds-part place-top
+	signoff run signoff/mub_part.toml --out build/signoff/mub_part
+	python3 scripts/scan_shift.py mub_part
+	signoff run signoff/mub_top.toml --out build/signoff/mub_top
+	$(MAKE) checks

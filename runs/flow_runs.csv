@@ -8,3 +8,4 @@ part-route-3cac393,gds,0.130,0.000,0.007,0,0,9593
 top-place-corridors,place,-0.028,-0.028,-0.016,1803,,92072
 top-place-axi-band,place,0.001,0.000,-0.014,3195,,92061
 top-place-m7-quarter,place,0.003,0.000,-0.016,1803,,92072
+part-route-rtl,gds,0.152,0.000,0.006,0,0,9692

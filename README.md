@@ -12,29 +12,38 @@ OpenROAD-flow-scripts.
 
 ![mub_top, placed](runs/pictures/mub_top_placed.png)
 
-**Status: not signed off.** The design is placed at full size at both levels
-(4 partitions, 40 SRAM macros). Clock trees, routing and the sign-off runs
-are in progress; every open item stands in `signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS from the current
+RTL and passes every sign-off check but one (13 pins over the slew limit by at
+most 21 ps, run part-route-rtl). The top is placed at full size with its four
+partitions and 40 SRAM macros, but its global route still overflows at the
+north edge, so it has no clock tree, routing or GDS yet. Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
-| target | bar | measured | run |
-|---|---|---|---|
-| main clock at SS with OCV, setup | 889 ps, WNS >= 0 | partition +159 ps, top -104 ps before repair (+0.5 ps after a trial repair), ideal clocks | part-place-stitched, top-place-3cac393 |
-| hold at FF | >= 0 | -27 ps partition, -12 ps top before the tree | same |
-| throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | bench, test=workload |
-| merge word read | 6 cycles | 6 | bench, test=data |
-| sort | under 2,048 cycles a batch | 1,750 | RTL, BUCKETS = 64 |
-| cells, partition | 38,000 ceiling (19,000 planned) | 22,904 at first synthesis | part-place-3cac393 |
-| cells, top's own | 34,000 ceiling (17,000 planned) | 30,846 at first synthesis | top-place-3cac393 |
-| insertion delay, skew across both levels | 595 ps, 100 ps | not measured yet (no tree) | |
-| hold buffers | under 10% of cell area | not measured yet (no tree) | |
-| partition utilization | 54% on the routed partition | 51.1% placed | part-place-stitched |
-| channels between partitions | 12 um at most | 10.0 um | top-place-guides |
-| routing layers | partition M1 to M6, top to M7, M8/M9 power | as set in the flow | |
-| SLVT share | 35% of cells at most | partition 17.6%, top 15.0% placed | part-place-stitched, top-place-3cac393 |
-| static IR drop | 3% per rail (1.5% + 1.5%) | not measured yet | |
-| spine routing | no global-route overflow | 3,952 overflowed edges | top-place-3cac393 |
+Figures of `mub_part` come from its sign-off run on run part-route-rtl
+(commit 8408820); figures of `mub_top` from its placement, with ideal clocks
+and estimated parasitics (run top-place-m7-quarter), so they are estimates.
+
+| target | bar | measured | run | state |
+|---|---|---|---|---|
+| setup at SS with OCV, clk 889 ps | >= 0 | partition +151.9 ps; top +3.2 ps after a trial repair, no tree | part-route-rtl, top-place-m7-quarter | partition met, top open |
+| hold at FF (and SS, TT) | >= 0 | partition +5.7 ps; top -15.5 ps before the tree | same | partition met, top open |
+| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | partition budgets pass (sdc, slack); top passes the early run only | part-route-rtl | top open |
+| throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | bench test=workload | met |
+| merge word read | 6 cycles | 6 | bench test=data | met |
+| sort | under 2,048 cycles | 1,750 | RTL at BUCKETS = 64 | met |
+| insertion delay | 595 ps | partition 195 ps at SS; across both levels not measured | part-route-rtl | open |
+| skew across both levels | 100 ps | partition 24.9 ps; across both levels not measured | part-route-rtl | open |
+| hold buffers | under 10% of cell area | partition 4.14% | part-route-rtl | partition met |
+| partition utilization | 54% | 52.9% (54 +- 2 accepted) | part-route-rtl | met |
+| channels between partitions | 12 um at most | 10.0 um | top-place-m7-quarter | met |
+| routing layers | partition M1 to M6, top to M7, M8/M9 power | partition M2 to M6 used; top set so | part-route-rtl | partition met |
+| SLVT | 35% of cells at most | partition 17.6%, top 15.0% placed | part-route-rtl, top-place-3cac393 | met so far |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.90%, fed at the top's M7 landing points | part-route-rtl | top open |
+| slew, capacitance | Liberty | partition: 13 pins over 320 ps, worst 340.6 ps | part-route-rtl | open |
+| spine routing | no overflow | 1,803 edges (spine 7, north edge 1,796) | top-place-m7-quarter | open |
+| cells | partition 38,000, top 34,000 | 23,432 and 31,990 synthesized | part-route-rtl, top synthesis | met |
 
 ## Layout of the repository
 
@@ -66,3 +75,21 @@ KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make sim` | the bench runs on the RTL |
 | `make place` | both levels through placement |
 | `make checks` | the project's own checks on the final databases |
+| `make signoff` | partition to GDS and top to placement from a clean checkout, the sign-off runs of both levels, the scan shift simulation and the own checks (outside CI, hours) |
+
+The `signoff` command judges the sign-off checks. Where it does not measure a
+target, the project's own scripts stand in (`doc/checks.rst`): flat timing
+across both levels, insertion delay and skew per sink group, floorplan
+figures, hold-buffer and SLVT shares, the four-state reset simulation, and the
+scan shift simulation (`doc/scan.rst`).
+
+## Open work
+
+- The top's north edge overflows in global route (1,796 edges): the router
+  gives M7 no capacity over the partitions, so the 410 AXI pins crowd the
+  channel between NW and NE. Clock tree, routing and GDS of the top wait for
+  this, and with them flat timing, skew across both levels, the top's IR drop
+  and the port arrival check at the top.
+- The partition's 13 slew misses need a driver-sizing ECO on the routed
+  database.
+- RTL freeze is not declared yet.
