@@ -214,9 +214,10 @@ The first synthesis gave 3,188 um2 of cells before scan, tree and repair
 flops, 15% for tree and repair and 2% for taps, which gives about 4,160 um2 of
 routed cells. With the SRAMs at 54% over a 205.8 um wide core the partition
 is 208 x 90.18 um, 13 um taller than the first cut, and the logic band is
-about 46 um instead of 35. The top grows with it to 426.06 x 304.56 um, with
-the spine kept at 124.2 um and 10.0 um channels between the partitions of a
-row.
+about 46 um instead of 35. The current RTL synthesizes to 23,432 cells, which makes the
+partition 208 x 92.07 um (run ``part-route-rtl``). The top was placed with
+the 90.18 um partition and 26 um corridors at 426.06 x 316.44 um, with 10.0
+um channels between the partitions of a row.
 
 The eight SRAMs stand in one row along the outer edge as four facing pairs, one
 buffer a pair, with their pins (M4, on one long edge) facing a pin channel of
