@@ -46,6 +46,7 @@ place2542) and their neighbours, 13 pins, at most 20.6 ps over the limit at
 every corner. They are the only failing sign-off items on the current RTL.
 The fix is a driver-sizing ECO on the routed database, written as a scripted
 stage, which has not been done yet. The record was renewed with ``--record``
-after the folders were swapped, and the figures above are those of that run.
+after the folders were swapped. That run reads ``SIGNOFF OPEN mub_part (not
+signed off): 26 passed; open: electrical``, and the figures above are its own.
 Not repeated on this build: the port arrival check and the scan shift
 simulation, which passed on ``part-route-3cac393``.
