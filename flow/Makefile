@@ -32,11 +32,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(2)' SDC_FILE=$(3) MUB_SDC=$(3)
 
-# Setting lines of one section of config.mk, comments left out; the lines
-# above the first section belong to synthesis. The dollars are doubled twice,
-# since the stamp rule passes through call and eval.
+# Setting lines of one section of config.mk, comments and blank lines left
+# out; the lines above the first section belong to synthesis. The dollars
+# are doubled twice, since the stamp rule passes through call and eval.
 section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$$$/ {s = substr($$$$0, 3)} \
-  !/^\#/ && (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
+  !/^\#/ && NF && (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
 
 # A stage runs again when the content of its inputs changes. Its stamp holds
 # a hash of its section of config.mk and its files, and is rewritten only when
@@ -80,7 +80,9 @@ floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 
 # Top
-TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) $(SCRIPTS)/synth_keep_top.tcl
+# Synthesis reads only the partition's ports, so it follows the LEF. The
+# timing views join the stages from the clock tree on (top_backend.mk).
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART)/mub_part.lef $(SCRIPTS)/synth_keep_top.tcl
 TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl pdn_top.tcl pdn_band.tcl)
 TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl $(SCRIPTS)/scan_stitch.tcl $(PART)/scan_chains.txt
 
@@ -88,7 +90,7 @@ $(eval $(call stamp_rule,mub_top,synth,Synthesis,$(TOP_SYNTH_IN)))
 $(eval $(call stamp_rule,mub_top,floorplan,Floorplan,$(TOP_FLOORPLAN_IN)))
 $(eval $(call stamp_rule,mub_top,place,Placement,$(TOP_PLACE_IN)))
 
-$(TOP)/1_synth.odb: $(call stamp,mub_top,synth) $(PART_VIEWS)
+$(TOP)/1_synth.odb: $(call stamp,mub_top,synth) | $(PART_VIEWS)
 	mkdir -p $(TOP) && ln -sf $(wildcard $(dir $(TOP_SDC))*.tcl) $(TOP)/
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) clean_synth
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) synth
@@ -105,6 +107,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 
 include part_backend.mk
+include top_backend.mk
 
 # Abstract of the partition for the top: its LEF and a Liberty view per
 # corner, each written in a session with that corner alone. Until the

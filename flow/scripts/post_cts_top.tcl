@@ -1,0 +1,124 @@
+# Top clock tree, after the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# A buffer of the given master between a net and one pin, placed at the pin
+proc buffer_pin {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Leaf buffers of the clk register tree
+# Leaves that drive a partition clock pin belong to the macro tree, which
+# runs early by the partition's own insertion, so they are left out.
+set leaves {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set feeds_block 0
+  foreach sink [$net getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set feeds_block 1
+    }
+  }
+  if {$feeds_block} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
+if {![dict size $leaves]} {
+  utl::error FLW 212 "The clk register tree has no leaf buffers."
+}
+
+# Bank SRAM clock pins on the register tree
+# Each bank gets a buffer of its own, the twin of the leaf buffer nearest its
+# clock pin and fed from the same net, so that it sits at the level of the
+# bank input registers.
+set index 0
+foreach {name old_net} $::sram_clock_pins {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  dict for {leaf inst} $leaves {
+    lassign [$inst getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  $iterm connect $parent
+  buffer_pin $iterm [$best getMaster] clkbuf_sram_$index
+  utl::info FLW 213 [format "Bank %s clock from %s beside %s (%.1f um away)" $name \
+    [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+
+# Constraints with the tree
+# Port budgets count from the mean arrival of the registers, so the SDC is
+# read again now that the tree exists. The hook runs inside a proc, and the
+# SDC's variables must be global.
+set ::clock_tree_built 1
+uplevel #0 {source $::env(MUB_SDC)}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Bank SRAM hold
+# The SRAM model asks for 50 ps of hold at every corner. A delay cell on
+# each input that misses it does most of the work. The HB cells are on the
+# platform's dont-use list, so they are placed here by name.
+set delay_cell [$db findMaster HB4xp67_ASAP7_75t_R]
+set margin $::env(HOLD_SLACK_MARGIN)
+set misses {}
+foreach {name old_net} $::sram_clock_pins {
+  foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $hold] && $hold < $margin && $setup > 150} {
+      lappend misses [sta::sta_to_db_pin $pin]
+    }
+  }
+}
+set index 0
+foreach iterm $misses {
+  buffer_pin $iterm $delay_cell hold_sram_$index
+  incr index
+}
+utl::info FLW 214 "Put [llength $misses] [$delay_cell getName] on bank SRAM inputs."
+estimate_parasitics -placement
+
+# Setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency -clock clk
