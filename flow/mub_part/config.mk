@@ -66,3 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # flow does, so hold is repaired to 10 ps.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+
+# Finishing
+# Loads whose slew on the extracted wires of the routed database exceeds
+# 300 ps, 20 ps under Liberty's limit, get a buffer placed among them.
+export MUB_ECO_MAX_SLEW = 300
+export MUB_ECO_BUFFER = BUFx6f_ASAP7_75t_L
