@@ -4,8 +4,8 @@
 #   make model       protocol models (needs rumur; outside CI)
 #   make sim         testbench runs on the RTL with Verilator
 #   make place       both levels through placement
-#   make signoff     partition to GDS and top to placement from a clean
-#                    checkout, then sign-off of both levels and the own checks
+#   make signoff     both levels to GDS from a clean checkout, sign-off of
+#                    both, scan shift, the own checks and the hand-off views
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -61,11 +61,16 @@ sim:
 place:
 	$(MAKE) -C flow place-part place-top check-floorplan
 
-# The top's back end after placement is not written yet, so its sign-off run
-# fails on the missing routed database until it is.
+# Every step runs even when one before it misses, and the target fails at
+# the end if any did, so one run lists every miss.
 signoff:
-	$(MAKE) -C flow gds-part place-top
-	signoff run signoff/mub_part.toml --out build/signoff/mub_part
-	python3 scripts/scan_shift.py mub_part
-	signoff run signoff/mub_top.toml --out build/signoff/mub_top
-	$(MAKE) checks
+	status=0; \
+	$(MAKE) -C flow gds-part abstract-part || status=1; \
+	signoff run signoff/mub_part.toml --out build/signoff/mub_part -j 8 || status=1; \
+	python3 scripts/scan_shift.py mub_part || status=1; \
+	$(MAKE) -C flow gds-top || status=1; \
+	signoff run signoff/mub_top.toml --out build/signoff/mub_top -j 8 || status=1; \
+	python3 scripts/scan_shift.py mub_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -C flow views || status=1; \
+	exit $$status

@@ -138,3 +138,29 @@ report-place-top:
 check-floorplan: $(PART)/3_place.odb $(TOP)/3_place.odb
 	openroad -python -no_splash -exit $(ROOT)/scripts/check_floorplan.py mub_part $(PART)/3_place.odb
 	openroad -python -no_splash -exit $(ROOT)/scripts/check_floorplan.py mub_top $(TOP)/3_place.odb
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF
+# and SDC. The top's own abstract is written like the partition's, a corner
+# per session.
+VIEWS := $(ROOT)/build/views
+TOP_VIEWS := $(TOP)/mub_top.lef $(TOP)/mub_top_slow.lib $(TOP)/mub_top_typical.lib $(TOP)/mub_top_fast.lib
+
+$(TOP_VIEWS) &: $(TOP)/6_final.odb $(SCRIPTS)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run CORNERS=$$corner MUB_ABSTRACT_SOURCE=6_final \
+	    RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+level_views = mkdir -p $(VIEWS)/$(1) && cd $(2) && \
+  cp 6_final.gds $(VIEWS)/$(1)/$(1).gds && cp 6_final.v $(VIEWS)/$(1)/$(1).v && \
+  cp 6_final.spef $(VIEWS)/$(1)/$(1).spef && cp 6_final.sdc $(VIEWS)/$(1)/$(1).sdc && \
+  cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(VIEWS)/$(1)/
+
+.PHONY: views views-part views-top
+views: views-part views-top
+
+views-part: $(PART)/6_final.gds $(PART_VIEWS)
+	$(call level_views,mub_part,$(PART))
+
+views-top: $(TOP)/6_final.gds $(TOP_VIEWS)
+	$(call level_views,mub_top,$(TOP))

@@ -40,7 +40,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(MUB_SCRIPTS)/synth_keep_top.tcl
 
 # Floorplan
-export MUB_CHANNEL = 10
+# The AXI4 pins stand in the north channel on M3, M5 and M7, which needs
+# 12 um for 410 pins.
+export MUB_CHANNEL = 12
 
 # Corridors of 26 um instead of the first cut's 20. Over a bank only M6 runs
 # horizontally, and the cut over the west bank of the third pair carries
@@ -71,5 +73,22 @@ export POST_GLOBAL_PLACE_TCL = $(MUB_SCRIPTS)/guides_top.tcl
 # by location once the guides have moved the units
 export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl
 
+# Clock tree
+# The bank SRAMs leave the net before the tree builder and join the register
+# tree after it. The partitions' clock pins stay on the macro tree, which
+# the builder runs early by the insertion delay in their Liberty views. The
+# constraints are read again before repair, since the port budgets follow
+# the tree.
+export PRE_CTS_TCL = $(MUB_SCRIPTS)/cts_top.tcl
+export POST_CTS_TCL = $(MUB_SCRIPTS)/post_cts_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MUB_SCRIPTS)/routing_layers_top.tcl
+
+# Finishing
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_typical.lib
+export PRE_FINAL_REPORT_TCL = $(MUB_SCRIPTS)/final_top.tcl
+export ADDITIONAL_GDS = $(MUB_PART_VIEWS)/6_final.gds

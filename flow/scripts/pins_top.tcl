@@ -1,5 +1,5 @@
-# Top pins by interface: ingress and bus west and east on M4, AXI4 north and
-# APB, scan, pclk and presetn south on M7
+# Top pins by interface: ingress and bus west and east on M4, AXI4 north on
+# M3, M5 and M7, APB, scan, pclk and presetn south on M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,16 +63,46 @@ place_row [ports dma_in_*] M4 west [expr {$middle_y - 4}] [expr {$spine_bottom +
 # East: bus out across the spine
 place_row [ports dma_out_*] M4 east [expr {$spine_top - 4}] [expr {$spine_bottom + 4}]
 
-# North: AXI4 on every M7 track in the middle of the strap-free band. Spread
-# over the whole band on two of three tracks, the overflow along the north
-# edge grew from 674 to 2,271.
+# North: AXI4 in the channel between NW and NE, on M3, M5 and M7. The
+# global router gives no layer any capacity over a partition, so a pin there
+# can only leave sideways along the edge, and a 26 um row on M7 alone
+# overflowed 1,796 edges. In the channel the nets run straight down to the
+# spine on three vertical layers.
+set part_width [expr {double([[[ord::get_db] findMaster mub_part] getWidth]) / $dbu}]
+set channel_west [expr {$part_width + 0.5}]
+set channel_east [expr {$width - $part_width - 0.5}]
+set slots {}
+foreach {layer offset pitch stride size} {
+  M3 0.009 0.036 2 {0.018 0.4}
+  M5 0.012 0.048 2 {0.024 0.4}
+  M7 0.016 0.064 1 {0.032 0.4}
+} {
+  set first [expr {int(ceil(($channel_west - $offset) / $pitch))}]
+  set last [expr {int(floor(($channel_east - $offset) / $pitch))}]
+  for {set track $first} {$track <= $last} {incr track $stride} {
+    lappend slots [list [expr {$offset + $pitch * $track}] $layer $size]
+  }
+}
 set axi [ports m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r*]
-set half [expr {0.064 * ([llength $axi] - 1) / 2}]
-place_row $axi M7 north [expr {$middle_x - $half}] [expr {$middle_x + $half}]
+if {[llength $slots] < [llength $axi]} {
+  utl::error FLW 113 "The channel has [llength $slots] pin slots for [llength $axi] AXI4 pins."
+}
 
-# South: APB, its clock and reset, and scan, on every second M7 track
+# Every slot is spread over the channel, so that a bus keeps its bit order
+# from west to east.
+set slots [lsort -real -index 0 $slots]
+set step [expr {double([llength $slots]) / [llength $axi]}]
+set index 0
+foreach name $axi {
+  lassign [lindex $slots [expr {int($index * $step)}]] x layer size
+  place_pin -pin_name $name -layer $layer -location [list $x $height] -pin_size $size -force_to_die_boundary
+  incr index
+}
+
+# South: APB, its clock and reset, and scan, on every M7 track of the
+# channel between SW and SE
 set south [ports apb_* pclk presetn scan_*]
-set half [expr {0.128 * ([llength $south] - 1) / 2}]
+set half [expr {0.064 * ([llength $south] - 1) / 2}]
 place_row $south M7 south [expr {$middle_x - $half}] [expr {$middle_x + $half}]
 
 set placed [concat clk [ports upd_* rst_n dma_* m_axi_* apb_* pclk presetn scan_*]]

@@ -21,6 +21,33 @@ proc buffer_pin {iterm master name} {
   return $buffer
 }
 
+# A leaf is taken only when buffers alone lead back from it to the clk
+# port. A bank hung behind a bus stage's clock gate would stop with that
+# stage.
+proc ungated {inst} {
+  for {set step 0} {$step < 40} {incr step} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 # Leaf buffers of the clk register tree
 # Leaves that drive a partition clock pin belong to the macro tree, which
 # runs early by the partition's own insertion, so they are left out.
@@ -41,7 +68,7 @@ foreach pin [all_registers -clock_pins -clock clk] {
     continue
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
+    if {[$driver isOutputSignal] && [ungated [$driver getInst]]} {
       dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
   }
