@@ -3,15 +3,15 @@ mub_part,bench_cycles,38911
 mub_part,bench_updates_per_kcycle,1000
 mub_part,bench_window_end_ns,26038.4
 mub_part,bench_window_start_ns,11473
-mub_part,cell_area_um2,4074.51
+mub_part,cell_area_um2,4074.66
 mub_part,core_area_um2,18502.9
 mub_part,die_area_um2,19150.6
 mub_part,excepted_endpoints,0
 mub_part,exceptions,2
-mub_part,hold_slack_ns,0.005704
+mub_part,hold_slack_ns,0.005702
 mub_part,period_ns,0.889
-mub_part,power_mw,73.3549
-mub_part,setup_slack_ns,0.151852
+mub_part,power_mw,73.355
+mub_part,setup_slack_ns,0.151831
 mub_part,synth_cells,23432
 mub_part,timed_endpoints,22314
-mub_part,wire_length_um,179556
+mub_part,wire_length_um,179565
