@@ -88,6 +88,14 @@ budget_inputs $at_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sc
 budget_outputs $at_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] 0 [expr {0.4 * $clk_period}]
 budget_inputs $at_pclk [get_ports scan_in[8]] 0 [expr {0.4 * $pclk_period}]
 budget_outputs $at_pclk [get_ports scan_out[8]] 0 [expr {0.4 * $pclk_period}]
+if {$mode eq "func"} {
+    # In function scan_en is 0, so every scan flop takes D, in the partitions
+    # too, and a scan_in value reaches no register. The ports feed nothing
+    # but SI pins and the partitions' scan_in pins, which in turn feed only
+    # SI pins, so their setup paths are false here. Shift times them at
+    # 10 ns, and hold stays checked in both modes.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 if {$scan_en_free && $mode eq "func"} {
     # The flow frees scan_en only so that scan paths get hold repair. It is
     # static in both sign-off modes, so its own paths are not timed.
