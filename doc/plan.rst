@@ -240,9 +240,14 @@ eight 256x128 banks as four facing pairs and their register channels, and a
 south corridor of about 20 um for SW and SE. Ingress sits at the west end, the
 AXI engine and cache in the middle under the north channel, the APB port and
 its crossing in the middle near the south channel, bus stage 1 in the west
-third and bus stage 2 in the east third. AXI and APB pins sit near the middle of
-their edges and reach the spine on M7 over the partitions, which route only up
-to M6.
+third and bus stage 2 in the east third. AXI and APB pins sit in the middle of
+their edges, in the channel between the two partitions of the row, and run
+down the channel to the spine. The AXI4 port takes 410 pins on every M7 track
+and every second M3 and M5 track of the north channel, which is why the
+channels are 12 um wide. The global router gives a partition's footprint no
+capacity on any layer, M7 included, although the partitions route only up to
+M6 (run ``top-grt-channel``), so a pin over a partition could only leave
+along the edge.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -290,10 +295,9 @@ once, the spine's global-route overflow fell from 4,194 edges to 7. The top is
 426.06 x 316.44 um, which makes its aspect ratio 1.35 against the 1.5 of the
 first cut.
 
-The north edge still overflows (1,796 edges). The global router gives M7 no
-capacity over the partitions, although their abstract obstructs only M1 to
-M6, so every AXI net whose pin stands over a partition turns into the 10 um
-channel between NW and NE, which has 156 M7 tracks for 410 pins.
+With the AXI4 pins in the north channel, the global route of the top has no
+overflow at all (run ``top-grt-channel``, 428.06 x 320.22 um with the 92.07 um
+partition and 12 um channels).
 
 Power
 -----
