@@ -84,7 +84,9 @@ shift, FF               +5,823 ps           +5.7 ps
 
 ``make -C flow report-part``, a session per corner on the final database,
 reads the same: +151.8 ps setup and +27.7 ps hold at SS, +331.1 ps and +5.7 ps
-at FF, no slew violator, 195.2 ps mean flop latency and 30.4 ps skew at SS.
+at FF, no slew violator, 195.2 ps mean flop latency and 30.4 ps skew at SS. The
+ECO session itself prints +2.2 ps of hold (+2.3 ps before the edit), because the
+flow's SDC holds both corners to the slow corner's neighbour window.
 
 Before and after
 ----------------
@@ -133,10 +135,13 @@ its figure.
 What was not checked
 --------------------
 
-The kit's DRC deck ran on 42 sampled windows of the die, and none of them
-holds the new buffer. The router's own check, run over the whole die by
-sign-off, found no marker there. The stage was run from the routed stage of the
-existing build, not from a clean synthesis. The incremental global route
-prints no overflow figure, so the table of runs leaves it blank. The partition's LEF and Liberty
-views were not written again from the new database, and the top has not read
-it. Flat timing across both levels waits for a routed top.
+The kit's DRC deck runs on 42 sampled windows of the die's 210. Neither the
+whole run nor three more draws of the drc check alone (``--only drc --seed``
+1, 2 and 3, all passing) put a window over the new buffer, though they covered
+some loads of the new net (``place2541``, ``_30910_``). The router's own check, run
+over the whole die by sign-off, found no marker there. The stage was run from
+the routed stage of the existing build, not from a clean synthesis. The
+incremental global route prints no overflow figure, so the table of runs
+leaves it blank. The partition's LEF and Liberty views were not written again
+from the new database, and the top has not read it. Flat timing across both
+levels waits for a routed top.
