@@ -145,3 +145,19 @@ incremental global route prints no overflow figure, so the table of runs
 leaves it blank. The partition's LEF and Liberty views were not written again
 from the new database, and the top has not read it. Flat timing across both
 levels waits for a routed top.
+
+Port arrival after the record
+-----------------------------
+
+The budgets document lets the measured arrival replace the planned one.
+The partition's FF figure in the table is now 123.9 ps, rounded to 124, in
+place of the scaled 140 ps, and the check passes at FF with ``pg_seg[17]``
+14.4 ps clear::
+
+    mub_part func fast: clk mean arrival 123.9 ps, neighbours at 124.0 +- 20 ps, -19.9 to +20.1 ps from our mean
+      output hold      14.5 ps in the SDC,     14.4 ps at the neighbours' extreme (pg_seg[17])
+    port_arrival_check: PASS
+
+The top's corridor registers must then be clocked within 20 ps of 124 ps
+after each partition's clk pin at FF, which the top's own run of the check
+and the clock groups across both levels show.

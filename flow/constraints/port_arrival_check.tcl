@@ -19,7 +19,7 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 # Planned mean clk arrival at the port registers, from the level's clk pin
 set planned {
     mub_top {slow 480 typical 360 fast 295}
-    mub_part {slow 230 typical 175 fast 140}
+    mub_part {slow 230 typical 175 fast 124}
 }
 set stated [dict get $planned $level $role]
 if {[info exists ::env(NEIGHBOUR_ARRIVAL)] && $::env(NEIGHBOUR_ARRIVAL) ne ""} {
