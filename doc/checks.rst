@@ -8,7 +8,7 @@ The signoff command judges each level on its own, and the top sees the
 partitions only through their Liberty views. Flat timing, the clock tree
 across both levels, the assembled floorplan, the state of the ports after
 reset and the cell mix need scripts of our own. ``scripts/checks.mk`` holds
-their targets, and ``make checks`` runs all five once the top Makefile
+their targets, and ``make checks`` runs all six once the top Makefile
 includes it. Every script prints its figures and ends with a line that reads
 PASS or FAIL, and it exits non-zero on FAIL. A missing input, a report that
 cannot be read or a crashed tool also ends in FAIL.
@@ -27,6 +27,8 @@ check-reset-x              ``reset_xsim.py``            control outputs after re
                                                         four-state simulation
 check-cells                ``cell_mix.py``              hold buffers in cell area, SLVT       under 10%,
                                                         in cells, each level                  at most 35%
+check-scan-in              ``scan_in_fanout.py``        sinks of the scan_in ports,           SI pins and
+                                                        each level                            partition scan_in
 =========================  ===========================  ====================================  ==================
 
 The inputs are make variables. Their defaults are the flow's final databases
@@ -180,6 +182,19 @@ the count of cells whose master ends in ``_ASAP7_75t_SL`` over all standard
 cells. Each level is measured on its own database. Both shares are ratios of
 sums, so when both levels meet a bar the assembled design with its four
 partitions meets it too.
+
+Scan inputs
+~~~~~~~~~~~
+
+The top's func SDC declares the setup paths from the ``scan_in`` ports false,
+because ``scan_en`` holds every scan mux on D in that mode. That is true only
+while the ports feed nothing but SI pins. ``scan_in_fanout.py`` follows each
+``scan_in`` port through buffers and inverters on a level's database and
+fails on any other sink. At the top a partition's ``scan_in`` pin is an
+allowed sink, and the same script run on the partition's database covers
+what lies behind it. ``--plant`` ties one flop's D pin to ``scan_in[0]`` in
+memory, which the check must report (``make check-scan-in``; case
+``scan_in_planted_d``).
 
 Bad inputs
 ~~~~~~~~~~

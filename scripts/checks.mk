@@ -23,9 +23,9 @@ RESET_X_NETLISTS ?= $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
-.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-own-cases
+.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-own-cases
 
-checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells
+checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in
 
 # One sta session per mode and corner. The SPEF of a corner is the one that
 # signoff extracted for it: SS for slow, FF for fast.
@@ -76,6 +76,12 @@ check-cells:
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECK_PART_ODB)
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECK_TOP_ODB)
 
+# The func SDC's false setup paths from scan_in hold only while the ports
+# feed SI pins alone, in the partition too.
+check-scan-in:
+	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py mub_part $(CHECK_PART_ODB)
+	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py mub_top $(CHECK_TOP_ODB)
+
 # Bad inputs from tests/cases. Each must make its check fail for the stated
 # reason, which the pattern after the command finds in the output.
 CASE_PART_ODB ?= $(CHECK_PART_ODB)
@@ -101,5 +107,7 @@ check-own-cases:
 	@$(call expect_fail,$(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/flat_timing.tcl,$(CHECKS_ROOT)/tests/cases/flat_part_stub.v),has no cells,flat_part_stub)
 	@$(call expect_fail,FLAT_EXTRA_SDC=$(CHECKS_ROOT)/tests/cases/flat_setup_uncertainty.sdc \
 	  $(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/flat_timing.tcl),setup slack,flat_setup_uncertainty)
+	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py \
+	  mub_part $(CASE_PART_ODB) --plant,other sink,scan_in_planted_d)
 	@$(call expect_fail,FLAT_EXTRA_SDC=$(CHECKS_ROOT)/tests/cases/clock_late_source.sdc \
 	  $(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/clock_groups.tcl),clk insertion,clock_late_source)
