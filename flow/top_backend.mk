@@ -4,10 +4,12 @@
 # Liberty views, so a new view starts the top again from the tree.
 TOP_CTS_IN := $(addprefix $(SCRIPTS)/,cts_top.tcl post_cts_top.tcl) $(PART)/mub_part_slow.lib $(PART)/mub_part_fast.lib
 TOP_ROUTE_IN := $(SCRIPTS)/routing_layers_top.tcl
+TOP_ECO_IN := $(SCRIPTS)/eco_top.tcl
 TOP_FINISH_IN := $(SCRIPTS)/final_top.tcl
 
 $(eval $(call stamp_rule,mub_top,cts,Clock tree,$(TOP_CTS_IN)))
 $(eval $(call stamp_rule,mub_top,route,Routing,$(TOP_ROUTE_IN)))
+$(eval $(call stamp_rule,mub_top,eco,Finishing,$(TOP_ECO_IN)))
 $(eval $(call stamp_rule,mub_top,finish,Finishing,$(TOP_FINISH_IN)))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,mub_top,cts)
@@ -16,8 +18,18 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,mub_top,cts)
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,mub_top,route)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
-	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_2_route do-5_3_fillcell
+
+# Timing and slew ECO on the routed database. It writes 5_route.odb, which
+# finishing reads, and the extraction that it reads runs in a session of
+# its own.
+$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run MUB_ECO_STEP=extract \
+	  RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run MUB_ECO_STEP=repair \
+	  RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,mub_top,finish)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-finish
@@ -26,9 +38,10 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,mub_top,finish)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-gds
 
-.PHONY: cts-top grt-top route-top finish-top gds-top
+.PHONY: cts-top grt-top route-top eco-top finish-top gds-top
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
-route-top: $(TOP)/5_route.odb
+route-top: $(TOP)/5_3_fillcell.odb
+eco-top: $(TOP)/5_route.odb
 finish-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds

@@ -85,7 +85,7 @@ reason = "outside pin, caught by the two-flop reset synchronizer in pclk"
 # APB handshake and interrupt
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "u_apb.irq"]
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.u_regs.irq"]
 reason = "four-phase request and acknowledge, and the interrupt level, each through two flops"
 
 # APB data held under the handshake
@@ -94,12 +94,12 @@ scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_wdata", "u_apb.response_data", "u_apb.response_error"]
 reason = "held stable from before the request rises until after the acknowledge is seen"
 
-# shift
+# scan inputs in function
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan mode bypasses both reset synchronizers so that the pins drive the resets in test, and the tester holds them steady while shifting"
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in function scan_en holds every scan mux on D, so a scan input reaches no register; the SDC makes its setup paths false there, and shift times them on clk"
 
 # fixed fields of the AXI bursts
 [[allow]]
