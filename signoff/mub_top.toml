@@ -107,11 +107,21 @@ what = "constant_output"
 names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_wstrb"]
 reason = "every burst is 256 beats of 16 bytes, INCR, with all bytes written"
 
+# page-aligned addresses and bank ids
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+  "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]", "m_axi_araddr[9]", "m_axi_araddr[10]", "m_axi_araddr[11]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+  "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awaddr[8]", "m_axi_awaddr[9]", "m_axi_awaddr[10]", "m_axi_awaddr[11]",
+  "m_axi_arid[3]", "m_axi_awid[3]"]
+reason = "every burst moves one 4 KB page from its start, so address bits 11 to 0 are zero, and a burst's id is the index of one of the eight banks, so id bit 3 is zero"
+
 # inputs that the interface ignores
 [[allow]]
 what = "unread_input"
-names = ["m_axi_bid", "m_axi_rid", "m_axi_rlast", "m_axi_bresp[0]", "m_axi_rresp[0]", "apb_paddr[0]", "apb_paddr[1]"]
-reason = "ids and RLAST are ignored, only bit 1 of a response tells an error, and APB addresses are word aligned"
+names = ["m_axi_bid", "m_axi_rid", "m_axi_rlast", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "ids and RLAST are ignored, and APB addresses are word aligned"
 
 # scan added after synthesis, compared in function
 [[inserted]]
