@@ -9,20 +9,25 @@ the block must provide.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views``:
+``make -C flow views`` builds every view into ``build/views/mub_top`` and
+``build/views/mub_part``, once ``make signoff`` or the flow has built both
+levels to GDS:
 
 =================  =============================================================
 view               files
 =================  =============================================================
-layout             ``mub_top.gds``, ``mub_part.gds``
+layout             ``mub_top.gds`` (the partitions merged in), ``mub_part.gds``
 abstract           ``mub_top.lef``, ``mub_part.lef``
 timing             ``mub_top_slow.lib``, ``mub_top_fast.lib``, ``mub_top_typical.lib``
                    and the same for ``mub_part``, each written in a session of its
-                   own corner
+                   own corner from an SDC without a driving cell on the clock
 netlist            ``mub_top.v``, ``mub_part.v`` (final, with scan)
-parasitics         ``mub_top_CORNER.spef``, ``mub_part_CORNER.spef``
-constraints        ``mub_top.sdc``, ``mub_part.sdc`` (both modes, selected by
-                   ``SIGNOFF_MODE``)
+parasitics         ``mub_top.spef``, ``mub_part.spef`` (the kit has one set of
+                   extraction rules, so one file serves every corner)
+constraints        ``mub_top.sdc``, ``mub_part.sdc``, as the flow timed each level in
+                   function, with the port budgets resolved against its built tree.
+                   The constraints of both modes, selected by ``SIGNOFF_MODE``,
+                   are ``flow/constraints/``
 =================  =============================================================
 
 Nothing in the repository is a generated view; the views are rebuilt, never
