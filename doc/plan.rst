@@ -314,6 +314,12 @@ partition and 1.5% at the top, since the two drops add. The partition's own
 run is fed only at the M7 landing points, so its share includes the drop along
 M6 between landings (R13). The SRAMs draw 4 mW per 256x64 and 7 mW per 256x128.
 
+The partition meets its share (0.90%, run ``part-eco-slew``). The top does
+not: fed over its M9 straps, it drops 7.99% (run ``top-route``), worst in the
+middle of NW and NE, where each partition draws 73.4 mW through M7 straps
+0.544 um wide every 6 um and an M8 and M9 mesh of 1.6 um straps every 30 um.
+The grid over the partitions needs wider or denser straps on M7 to M9.
+
 Clock
 -----
 
@@ -326,6 +332,19 @@ spine flops, bank clock pins and both bus stages late enough that every flop
 and SRAM clock pin sees about 480 ps. The bar is 595 ps insertion and 100 ps
 skew across both levels, shared as 40 ps inside a partition and 60 ps at the
 top.
+
+At the top the flow builds the tree as follows. The bank SRAMs leave the
+clock net before the tree builder and are hung afterwards on the register
+tree, each on a twin of the nearest leaf buffer that buffers alone lead back
+to the clk port, so that no bank sits behind a bus stage's clock gate. The
+partitions' clock pins stay on the builder's macro tree, which it runs early
+by the insertion delay in their Liberty views: the pins came out 197 ps ahead
+of the mean register arrival, about the partition's own 195 ps (run
+``top-grt-channel``). The builder balances a clock gate's input as a sink of
+its own, which left bus stage 2 clocked 67 ps early (run ``top-route``), so
+the ECO on the routed top puts delay buffers ahead of that gate. Across both
+levels the skew is 116 ps at SS and 91 ps at FF (run ``top-route``,
+``make check-clocks``), against the 100 ps bar.
 
 The SRAM model is typical only, so its 50 ps hold requirement holds at every
 corner. Each SRAM input gets about one delay cell (about 3,500 inputs, about
