@@ -33,7 +33,10 @@ Result
 ------
 
 Sign-off, whole run, ``signoff run signoff/mub_top.toml --out
-build/signoff/mub_top -j 8 --record``:
+build/signoff/mub_top -j 8 --record``, 47 minutes::
+
+    SIGNOFF OPEN mub_top (not signed off): 24 passed; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 =====================================  =====================  =====================
 figure                                 top-route              this run
@@ -47,7 +50,15 @@ clock slew at TT                       65.1 ps at one pin      65.1 ps at one pi
 slew over 320 ps, SS / TT              334 / 17 pins           43 / 7 pins
 static IR drop                         7.99%                   7.99%
 hold-cell area, SLVT                   8.33%, 13.06%           8.42%, 13.13%
+mean clock arrival, skew, SS           467.9 ps, 115.3 ps      470.3 ps, 115.5 ps
+power, workload                        406.3 mW                406.3 mW
+DRC, router violations                 0, 0                    0, 0
+scan shift, 9 chains                   pass                    pass
 =====================================  =====================  =====================
+
+The crossings and structure checks, which had failed on entries of the
+configuration written before a final netlist existed, pass on the corrected
+entries. The figures of this run are in ``runs/signoff.csv``.
 
 The gate buffers closed the port skew, and hold and slew came down to a few
 pins, but setup got worse. The AXI4 read data now misses at SS. Its worst
