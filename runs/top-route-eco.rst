@@ -45,12 +45,12 @@ setup, SS (func)                       -36.3 ps, 68 endpoints  -97.8 ps, 123 end
 worst setup path                       upd_data[19] to         m_axi_rdata[91] to
                                        the ingress buffer      u_axi/beat_data_q[91]
 hold, FF                               -15.7 ps, 36 endpoints  -0.2 ps, 2 endpoints
-port registers off the mean, SS        67.4 ps (bus stage 2)   within 44 ps
+port registers off the mean, SS        67.4 ps (bus stage 2)   34.0 ps
 clock slew at TT                       65.1 ps at one pin      65.1 ps at one pin
 slew over 320 ps, SS / TT              334 / 17 pins           43 / 7 pins
 static IR drop                         7.99%                   7.99%
 hold-cell area, SLVT                   8.33%, 13.06%           8.42%, 13.13%
-mean clock arrival, skew, SS           467.9 ps, 115.3 ps      470.3 ps, 115.5 ps
+mean clock arrival, skew, SS           467.9 ps, 115.3 ps      470.3 ps, 77.7 ps
 power, workload                        406.3 mW                406.3 mW
 DRC, router violations                 0, 0                    0, 0
 scan shift, 9 chains                   pass                    pass
