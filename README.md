@@ -15,43 +15,44 @@ OpenROAD-flow-scripts.
 **Status: not signed off.** Both levels are routed to GDS at full size from
 the frozen RTL (commit 30559d5, see `runs/rtl-freeze.rst`). The partition's
 whole sign-off run passes (SIGNOFF PASS, run part-eco-slew). The top's whole
-sign-off run (run top-route) misses static IR drop, a few setup, hold and
-slew endpoints, the clock arrival of one bus stage, and the proof of its
-final netlist against the RTL. An ECO stage on the routed top follows it
-(run top-route-eco). Every open item stands in `signoff/pending` with its
-figure.
+sign-off run after its ECO stage (run top-route-eco) gives SIGNOFF OPEN with
+24 checks passing and five open: static IR drop, setup on the AXI4 read data,
+slew at 43 pins, clock slew at one pin, and the proof of the final netlist
+against the RTL. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures of `mub_part` come from its sign-off run on run part-eco-slew
-(commit 6f95174, RTL 30559d5); figures of `mub_top` from its sign-off run on
-run top-route (commit be62ba1, RTL 30559d5). Figures across both levels come
-from the project's own checks (`make checks`) on the netlists and SPEF files
-of those runs. The SRAM models are typical only, so every figure that rests
-on them is an estimate.
+(commit 6f95174); figures of `mub_top` from its sign-off run on run
+top-route-eco (commit bf64949), both on RTL 30559d5.
+Figures across both levels come from the project's own checks (`make checks`)
+on the netlists and SPEF files of those two runs. The SRAM models are typical
+only, so every figure that rests on them is an estimate.
 
 | target | bar | measured | run | state |
 |---|---|---|---|---|
-| setup at SS with OCV, clk 889 ps | >= 0 | partition +151.8 ps; top -36.3 ps (68 endpoints, upd_data into ingress) | part-eco-slew, top-route | partition met, top open |
-| hold at SS, TT, FF | >= 0 | partition +5.7 ps at FF; top -15.7 ps at FF (36 endpoints, mostly scan) | same | partition met, top open |
-| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | partition met; top port paths within setup and hold above | same | top open |
+| setup at SS with OCV, clk 889 ps | >= 0 | partition +151.8 ps; top -97.8 ps (123 endpoints, AXI4 read data); flat -86.7 ps | part-eco-slew, top-route-eco | partition met, top open |
+| hold at SS, TT, FF | >= 0 | partition +5.7 ps at FF; top -0.16 ps at FF (2 scan endpoints); flat -0.1 ps | same | partition met, top open |
+| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | partition met at its stated neighbour arrival; top fails at SS on m_axi_rdata (the setup miss above) | same | top open |
 | throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | bench test=workload | met |
 | merge word read | 6 cycles | 6 | bench test=data | met |
 | sort | under 2,048 cycles | 1,750 | RTL at BUCKETS = 64 | met |
-| insertion delay across both levels | 595 ps | top registers 468 ps mean at SS; partition 195 ps inside | top-route, part-eco-slew | see check-clocks |
-| skew across both levels | 100 ps | top alone 115.3 ps at SS; partition 24.9 ps | top-route, part-eco-slew | open |
-| port registers near the mean arrival | 44 ps (5%) | top 67.4 ps at bus stage 2 | top-route | open |
-| hold buffers | under 10% of cell area | partition 4.14%, top 8.33% | part-eco-slew, top-route | met |
+| insertion delay across both levels | 595 ps | 516.5 ps at SS | top-route-eco with part-eco-slew | met |
+| skew across both levels | 100 ps | 88.7 ps at SS, 79.0 ps at FF | same | met |
+| port registers near the mean arrival | 44 ps (5%) | top 34.0 ps | top-route-eco | met |
+| clock slew at TT | 60 ps | top 65.1 ps at one ingress register | top-route-eco | open |
+| hold buffers | under 10% of cell area | partition 4.14%, top 8.42% | part-eco-slew, top-route-eco | met |
 | partition utilization | 54% | 52.9% (54 +- 2 accepted) | part-eco-slew | met |
-| channels between partitions | 12 um at most | 12.032 um | top-route | open by 0.032 um |
-| routing layers | partition M1 to M6, top to M7, M8/M9 power | partition M2 to M6, top M2 to M7 | part-eco-slew, top-route | met |
+| channels between partitions | 12 um at most | 12.032 um | top-route-eco | open by 0.032 um |
+| routing layers | partition M1 to M6, top to M7, M8/M9 power | partition M2 to M6, top M2 to M7 | part-eco-slew, top-route-eco | met |
 | global route of the top | no overflow | 0 edges | top-grt-channel, top-route | met |
-| SLVT | 35% of cells at most | partition 17.6%, top 13.1% | part-eco-slew, top-route | met |
-| static IR drop | 1.5% per level | partition 0.90% fed at the top's M7 landing points; top 7.99% | part-eco-slew, top-route | top open |
-| slew, capacitance | Liberty | partition met; top 334 pins over 320 ps at SS | part-eco-slew, top-route | top open |
-| DRC, LVS | clean | 0 and pass at both levels | part-eco-slew, top-route | met |
-| scan | chains flush | 2 partition chains and 9 top chains pass the shift simulation | part-eco-slew, top-route | met |
-| cells | partition 38,000, top 34,000 | 23,432 and 31,990 synthesized | part-eco-slew, top-route | met |
+| SLVT | 35% of cells at most | partition 17.6%, top 13.1% | part-eco-slew, top-route-eco | met |
+| static IR drop | 1.5% per level | partition 0.90% fed at the top's M7 landing points; top 7.99% | part-eco-slew, top-route-eco | top open |
+| slew, capacitance | Liberty | partition met; top 43 pins over 320 ps at SS, worst 378.5 ps | part-eco-slew, top-route-eco | top open |
+| DRC, LVS | clean | 0 and pass at both levels | part-eco-slew, top-route-eco | met |
+| final netlist against the RTL | proved | partition proved; top unproved for 2,412 register functions (pairing), bench passes on it | part-eco-slew, top-route-eco | top open |
+| scan | chains flush | 2 partition chains and 9 top chains pass the shift simulation | part-eco-slew, top-route-eco | met |
+| cells | partition 38,000, top 34,000 | 23,432 and 31,990 synthesized | part-eco-slew, top-route-eco | met |
 
 ## Layout of the repository
 
@@ -96,15 +97,16 @@ scan shift simulation (`doc/scan.rst`).
 
 - Top: static IR drop of 7.99% against 1.5%. The partitions' current comes
   down the top's M7 straps, and the grid over the partitions needs wider or
-  denser straps, which is a new floorplan of the top.
-- Top: the bus stage behind its clock gate is clocked 67 ps ahead of the
-  mean, and the top's own skew is 115 ps. The ECO stage adds delay buffers
-  ahead of the gate. A tree that balances the gated branches is the lasting
-  fix.
-- Top: 68 setup, 36 hold and 334 slew endpoints, for the ECO stage.
-- Top: the `rtl` check leaves 2,412 register functions of the final netlist
-  unproved against the RTL, because it pairs only part of the registers. The
-  bench passes on the final netlist.
+  denser M7 to M9 straps, which is a new floorplan of the top.
+- Top: setup -97.8 ps at SS on the AXI4 read data. The ECO's hold repair,
+  which takes the slow corner's neighbour window at FF too, put 172 ps of
+  buffers on those inputs where sign-off leaves 24 ps of hold. The next round
+  repairs hold in a fast-corner session and takes the surplus off.
+- Top: 43 slew pins, 2 hold endpoints of 0.2 ps, and one clock pin at 65 ps
+  against 60 at TT.
+- Top: the `rtl` check pairs only part of the registers and leaves 2,412
+  register functions unproved against the RTL. The bench passes on the final
+  netlist.
 - Top: the channels are 12.032 um wide, 0.032 um over the limit
   (`MUB_CHANNEL = 11.98` fixes it at the next floorplan).
-- The top's run is not recorded in `runs/signoff.csv` yet.
+- `make signoff` has not yet been run end to end from a clean checkout.
