@@ -80,10 +80,10 @@ Causes
   the M8 and M9 mesh. The grid needs wider or denser straps over the
   partitions, which means a new floorplan of the top.
 - The ``rtl`` check could not pair 304 registers of the RTL and 259 of the
-  netlist and left 2,412 register functions and the three ``m_axi_awid``
-  outputs unproved. The bench passes on the same final netlist from three
-  random starts and from all ones (gatesim), so we read this as a pairing
-  failure, not a difference in function, but it stays open.
+  netlist, and it reports 2,412 register next states and the three
+  ``m_axi_awid`` outputs as differing. The bench passes on the same final
+  netlist from three random starts and from all ones (gatesim), so we suspect
+  the pairing, but the cause is not established and it stays open.
 
 The configuration misses (unlisted constant outputs, the ``irq`` synchronizer
 named as in the RTL rather than the netlist, and the ``scan_in`` ports that the
