@@ -41,8 +41,9 @@ export SYNTH_CANONICALIZE_TCL = $(MUB_SCRIPTS)/synth_keep_top.tcl
 
 # Floorplan
 # The AXI4 pins stand in the north channel on M3, M5 and M7, which needs
-# 12 um for 410 pins.
-export MUB_CHANNEL = 12
+# 12 um for 410 pins. The east partitions start on the next 0.048 um grid
+# line, so 11.98 gives a channel of 11.984 um.
+export MUB_CHANNEL = 11.98
 
 # Corridors of 26 um instead of the first cut's 20. Over a bank only M6 runs
 # horizontally, and the cut over the west bank of the third pair carries
@@ -84,6 +85,11 @@ export POST_CTS_TCL = $(MUB_SCRIPTS)/post_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+
+# Min port delays take the fast corner's neighbour window, as sign-off does
+# where hold binds. With the slow window the flow bought hold buffers on the
+# AXI4 inputs that cost their setup at SS.
+export FLOW_HOLD_ROLE = fast
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MUB_SCRIPTS)/routing_layers_top.tcl
