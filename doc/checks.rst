@@ -106,8 +106,8 @@ The corridor registers are ``corridor_*`` in ``mub_top``, the ingress hops
 ``u_ingress/u_hop_*``, ``part_req_q``, ``part_we_q``, ``part_addr_q``,
 ``part_wdata_q`` and the partitions' return registers in ``mub_xbar``, and
 ``req_q``, ``seg_q``, ``rel_q``, ``rel_dirty_q`` and ``gnt_q`` in
-``mub_cache``. Synthesis flattens ``ret_data_q`` to one index of 640 bits, of
-which the first 512 face the partitions and the last 128 the AXI engine. As a
+``mub_cache``. Of the five words of ``ret_data_q``, the first four face the
+partitions and the last one the AXI engine. As a
 cross-check the script also walks six pins from every partition port to the
 nearest top registers, which allows for a flop's output inverter and a
 buffer or two, and notes any port without one, any register that

@@ -7,13 +7,14 @@ if {[catch {
     set skew_max 100.0
 
     # Corridor registers by their RTL names. The return registers are one
-    # array over the four partitions and the AXI engine, which synthesis
-    # flattens to 128 bits an owner, so only the first 512 face partitions.
+    # array over the four partitions and the AXI engine, so only the first
+    # four words face partitions.
     set corridor_patterns {
         {^corridor_}
         {^u_ingress/u_hop_(nw|ne|sw|se)/}
         {^u_xbar/part_(req|we|addr|wdata)_q\[}
         {^u_xbar/ret_valid_q\[[0-3]\]}
+        {^u_xbar/ret_data_q\[[0-3]\]}
         {^u_xbar/(nw|ne|sw|se)_mem_r(valid|data)}
         {^u_cache/(req|seg|rel|rel_dirty|gnt)_q\[}
         {^u_cache/(nw|ne|sw|se)_pg_gnt}
@@ -40,9 +41,6 @@ if {[catch {
             if {[regexp $pattern $name]} {
                 return "corridor registers"
             }
-        }
-        if {[regexp {^u_xbar/ret_data_q\[\d+\]\[(\d+)\]} $name -> bit] && $bit < 512} {
-            return "corridor registers"
         }
         return "other spine flops"
     }
