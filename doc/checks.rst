@@ -107,11 +107,11 @@ The corridor registers are ``corridor_*`` in ``mub_top``, the ingress hops
 ``part_wdata_q`` and the partitions' return registers in ``mub_xbar``, and
 ``req_q``, ``seg_q``, ``rel_q``, ``rel_dirty_q`` and ``gnt_q`` in
 ``mub_cache``. Of the five words of ``ret_data_q``, the first four face the
-partitions and the last one the AXI engine. As a
-cross-check the script also walks six pins from every partition port to the
-nearest top registers, which allows for a flop's output inverter and a
-buffer or two, and notes any port without one, any register that
-faces several partitions and any difference from the named set.
+partitions and the last one the AXI engine. As a cross-check the script also
+walks six pins from every partition port to the nearest top registers, which
+allows for a flop's output inverter and a buffer or two, and notes any port
+without one, any register that faces several partitions and any difference
+from the named set.
 
 The skew is the spread of latency over every ``clk`` sink of both levels,
 bus stages and SRAM clock pins included. ``pclk`` is asynchronous to ``clk``,

@@ -50,7 +50,7 @@ only, so every figure that rests on them is an estimate.
 | static IR drop | 1.5% per level | partition 0.90% fed at the top's M7 landing points; top 7.99% | part-eco-slew, top-route-eco | top open |
 | slew, capacitance | Liberty | partition met; top 43 pins over 320 ps at SS, worst 378.5 ps | part-eco-slew, top-route-eco | top open |
 | DRC, LVS | clean | 0 and pass at both levels | part-eco-slew, top-route-eco | met |
-| final netlist against the RTL | proved | partition proved; top: 2,412 register next states reported as differing, 563 registers unpaired; the bench passes on the final netlist | part-eco-slew, top-route-eco | top open |
+| final netlist against the RTL | proved | partition proved; top: 2,412 register next states reported as differing on the routed top, proved on the top synthesized with the register arrays mapped first | part-eco-slew, top-route-eco, top-rtl-pairing | top open |
 | scan | chains flush | 2 partition chains and 9 top chains pass the shift simulation | part-eco-slew, top-route-eco | met |
 | cells | partition 38,000, top 34,000 | 23,432 and 31,990 synthesized | part-eco-slew, top-route-eco | met |
 
@@ -104,10 +104,12 @@ scan shift simulation (`doc/scan.rst`).
   repairs hold in a fast-corner session and takes the surplus off.
 - Top: 43 slew pins, 2 hold endpoints of 0.2 ps, and one clock pin at 65 ps
   against 60 at TT.
-- Top: the `rtl` check reports 2,412 register next states of the final
-  netlist as differing from the RTL, with 563 registers unpaired. The bench
-  passes on the same netlist, so we suspect the pairing, but the cause is not
-  established.
+- Top: the `rtl` check reports 2,412 register next states of the routed
+  top as differing from the RTL. Synthesis had widened four register arrays,
+  so their flip-flops' names pointed at other elements of the RTL (run
+  `top-rtl-pairing`). The top's synthesis now maps the arrays first, and the
+  check passes on the top synthesized and floorplanned that way. The routed
+  top has not been rebuilt with it yet.
 - Top: the channels are 12.032 um wide, 0.032 um over the limit
   (`MUB_CHANNEL = 11.98` fixes it at the next floorplan).
 - `make signoff` has not yet been run end to end from a clean checkout.
