@@ -93,6 +93,7 @@ before, synthesized              fail          2,412        304 / 259    3, 16  
 copies kept apart, synthesized   fail          1,361        194 / 169    0, 4         163 s
 arrays mapped, synthesized       pass          0            0 / 0        0, 0         179 s
 arrays mapped, floorplan (scan)  pass          0            0 / 0        0, 0         183 s
+arrays mapped, placed (chains)   pass          0            0 / 0        0, 0         176 s
 ===============================  ============  ===========  ===========  ===========  =============
 
 With the arrays mapped, 6,893 of 6,900 register next states are proved. The
@@ -103,8 +104,15 @@ other seven, the ingress buffer's entry flags, read pointer, parity flags,
     PASS  rtl          7 of 7 items passed, 179 s
         note: not a full proof: 7 of 23225 compare points rest on 20000 random cycles (u_ingress.entry_valid[0], ...)
 
+On the placed top, with the scan chains stitched and the placement buffers
+in, 5 points rest on the random runs.
+
 Flip-flops: 7,022 before, 7,019 after. Synthesized area: 53,714.9 um2
-before, 53,750.0 um2 after.
+before, 53,750.0 um2 after. The placed top (the flow's placed report, before
+timing repair) has a design area of 93,673 um2, no global-route overflow, hold
+at -16.5 ps, and setup at -124.0 ps on one endpoint, the scan output
+``scan_out[1]``. We did not take it further, so whether repair closes that
+path with this synthesis is not known yet.
 
 Not checked here: the top was not rebuilt past placement, so the routed top,
 its timing and the whole sign-off run with this synthesis are still to come.

@@ -108,8 +108,8 @@ scan shift simulation (`doc/scan.rst`).
   top as differing from the RTL. Synthesis had widened four register arrays,
   so their flip-flops' names pointed at other elements of the RTL (run
   `top-rtl-pairing`). The top's synthesis now maps the arrays first, and the
-  check passes on the top synthesized and floorplanned that way. The routed
-  top has not been rebuilt with it yet.
+  check passes on the top synthesized, floorplanned and placed that way. The
+  routed top has not been rebuilt with it yet.
 - Top: the channels are 12.032 um wide, 0.032 um over the limit
   (`MUB_CHANNEL = 11.98` fixes it at the next floorplan).
 - `make signoff` has not yet been run end to end from a clean checkout.
