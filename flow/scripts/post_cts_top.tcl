@@ -4,6 +4,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
+# Clock cells stay put
+# Legalizing after repair moved a tree buffer 60 um from its sinks in the
+# crowded gap between the third and fourth bank pairs, and the 137 ps wire
+# behind it cost 127 ps of hold. The tree's buffers and gates, legal as the
+# builder left them, are fixed here, and only the cells added below move.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # A buffer of the given master between a net and one pin, placed at the pin
 proc buffer_pin {iterm master name} {
   set block [ord::get_db_block]
@@ -142,21 +158,6 @@ estimate_parasitics -placement
 # Setup and hold repair
 repair_timing_helper
 
-# Clock cells stay put
-# Legalizing after repair moved a tree buffer 60 um from its sinks in the
-# crowded gap between the third and fourth bank pairs, and the 137 ps wire
-# behind it cost 127 ps of hold. The tree's buffers and gates are fixed
-# before the repaired cells are legalized.
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm GCLK]
-  }
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-  }
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
