@@ -92,8 +92,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(MUB_SCRIPTS)/routing_layers_top.tcl
 # The ECO on the routed top repairs slew, then setup and hold, with a few ps
 # to spare against sign-off's own extraction.
 export MUB_ECO_MARGIN = 5
-export MUB_ECO_SLEW_MARGIN = 10
+export MUB_ECO_SLEW_MARGIN = 20
 export MUB_ECO_GATE_OFFSET = 15
+
+# Clock pins slower than sign-off's limit at the typical corner get a buffer.
+# The slow corner is the one loaded, and it runs a few ps above typical.
+export MUB_ECO_CLOCK_SLEW = 60
+
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_typical.lib
 export PRE_FINAL_REPORT_TCL = $(MUB_SCRIPTS)/final_top.tcl
 export ADDITIONAL_GDS = $(MUB_PART_VIEWS)/6_final.gds

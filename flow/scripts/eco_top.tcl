@@ -27,14 +27,35 @@ proc read_parasitics {file} {
   }
 }
 
+# Constraints by corner
+# Sign-off times each corner alone, and the SDC widens every port delay by
+# the neighbour clock window of that corner: 30 ps at the slow corner, 20 ps
+# at the fast one. This session loads both, so the SDC is read again with the
+# slow window for slew and setup, and with the fast one for hold, which would
+# otherwise be repaired 10 ps too far on every input. Reading it again also
+# takes the reference registers from the extracted clock tree.
+proc constrain {role} {
+  set ::SIGNOFF_ROLE $role
+  set ::clock_tree_built 1
+  uplevel #0 {source $::env(MUB_SDC)}
+}
+
 proc figures {label} {
-  puts "FIGURE eco $label: setup [format %.1f [worst_slack -max]] ps,\
-    hold [format %.1f [worst_slack -min]] ps,\
-    [sta::max_slew_violation_count] pins over the slew limit"
+  constrain slow
+  set setup [worst_slack -max]
+  set slow_hold [worst_slack -min -corner slow]
+  set slew [sta::max_slew_violation_count]
+  constrain fast
+  puts "FIGURE eco $label: setup [format %.1f $setup] ps,\
+    hold [format %.1f $slow_hold] ps at the slow corner\
+    and [format %.1f [worst_slack -min -corner fast]] ps at the fast one,\
+    $slew pins over the slew limit"
 }
 
 read_parasitics $spef
 figures before
+constrain slow
+set slow_window $::port_tolerance
 
 # Cells present before the ECO, with their masters, so that the cells it
 # adds or resizes can be found afterwards
@@ -137,12 +158,95 @@ foreach gate [$block getInsts] {
 }
 puts "FIGURE eco delay buffers ahead of clock gates $index"
 
+# Stray clock sinks
+# A register placed far from its leaf buffer gets a slow clock edge at the
+# end of the long wire. A buffer halfway along the wire drives it alone.
+set limit $::env(MUB_ECO_CLOCK_SLEW)
+set index 0
+foreach pin [dict values $register_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [$driver getAvgXY] found x0 y0
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $pin \
+    -location [list [expr {($x0 + $x) / 2 / $dbu}] [expr {($y0 + $y) / 2 / $dbu}]] \
+    -buffer_name eco_sink_${index}_ -net_name eco_sink_net_${index}_
+  puts [format "FIGURE eco clock sink %s: %.1f ps, now %.1f ps" [get_full_name $pin] $slew \
+    [get_property $pin slew_max]]
+  incr index
+}
+
 # Repair
 # Only cells that the ECO adds or resizes may move, and only their nets are
 # rerouted.
 repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(MUB_ECO_MARGIN) -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(MUB_ECO_MARGIN) -repair_tns 100
+
+# Surplus hold buffers
+# The flow repaired hold to the slow window on estimated wires, which left
+# 45 to 75 ps of hold at FF on the read-data, ingress and bus input chains
+# whose setup misses at SS. An SLVT BUFx2 gives back about 12 ps at SS for
+# 3 ps at FF, so the hold buffers of each failing path are swapped, first to
+# last, until it gains its miss. A swap is undone where the buffer's hold
+# slack at the fast window drops below the margin plus the difference of the
+# windows, which the slow corner needs at sign-off. remove_buffers would
+# give more, but the incremental global router then fails to merge the two
+# nets' routes (GRT-0703).
+set margin $::env(MUB_ECO_MARGIN)
+set chains {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {(^|/)hold\d+$} $name]} {
+        lappend buffers $name
+      }
+    }
+  }
+  if {[llength $buffers]} {
+    lappend chains [get_property $path endpoint] [expr {$margin - [get_property $path slack]}] $buffers
+  }
+}
+
+constrain fast
+set window [expr {$slow_window - $::port_tolerance}]
+set swapped 0
+foreach {endpoint miss buffers} $chains {
+  set start [get_property $endpoint slack_max]
+  foreach name $buffers {
+    if {[get_property $endpoint slack_max] - $start >= $miss} {
+      break
+    }
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL faster]} {
+      continue
+    }
+    replace_cell $name $faster
+    if {[get_property [get_pins $name/Y] slack_min] < $margin + $window} {
+      replace_cell $name $master
+    } else {
+      incr swapped
+    }
+  }
+}
+puts "FIGURE eco hold buffers swapped to SLVT $swapped"
+
+# Setup at the slow window, then hold at the fast one, which must leave
+# setup the difference of the windows too
+constrain slow
+repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap
+constrain fast
+repair_timing -hold -hold_margin $margin -setup_margin [expr {$margin + $window}] -repair_tns 100
 
 # Hold misses that repair_timing leaves (RSZ-0064) get a delay cell ahead of
 # the endpoint, where setup has room for it. The HB cells are on the
@@ -168,11 +272,24 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts "FIGURE eco delay cells on hold misses $index"
 
+# Slew again, since setup repair sizes loads up
+constrain slow
+repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
+
+# The threshold voltage flavours of a cell share its footprint and pins, so
+# a cell that changed only its flavour keeps its place and its wires.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
     lappend changed $inst
+  } elseif {[dict get $masters $name] ne $master} {
+    regsub {_ASAP7_75t_[RLS]+$} [dict get $masters $name] "" before
+    regsub {_ASAP7_75t_[RLS]+$} $master "" after
+    if {$before ne $after} {
+      lappend changed $inst
+    }
   }
 }
 puts "FIGURE eco cells added or resized [llength $changed]"
