@@ -13,3 +13,4 @@ part-eco-slew,gds,0.152,0.000,0.006,,0,9693
 top-grt-channel,grt,-0.166,-3.129,0.009,0,,
 top-route,gds,-0.036,-0.688,-0.016,0,0,94230
 top-route-eco,gds,-0.098,-1.036,-0.000,0,0,94249
+top-eco-fast-hold,finish,-0.001,-0.001,0.001,,,
