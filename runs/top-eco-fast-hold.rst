@@ -105,12 +105,21 @@ net that repair creates has no parasitics at all::
 
     [WARNING EST-0027] no estimated parasitics. Using wire load models.
 
-so repair sized its buffers for bare pin loads, and the second
-``repair_design`` pass was just as blind. A probe that called
-``estimate_parasitics -placement`` before reading the SPEF, so that new nets
-get estimates, stopped in setup repair, whose buffer removal hit the same
-GRT-0703 as below. It would need ``-skip_buffer_removal`` as well and has
-not been routed.
+so repair sized its buffers for bare pin loads (190 of its 252 buffers are
+BUFx2_ASAP7_75t_L), and the second ``repair_design`` pass was just as blind.
+A first probe that called ``estimate_parasitics -placement`` before reading
+the SPEF, so that new nets get estimates, stopped in setup repair, whose
+buffer removal hit the same GRT-0703 as below. With
+``-skip_buffer_removal`` on setup repair as well, a second probe on the same
+database ran to the end of repair. The SPEF still governs the existing nets
+(the ``before`` line is unchanged), ``repair_design`` now put BUFx12f and
+BUFx16f on the long nets (``u_xbar/wire20069`` is a BUFx16f with 22.7 ps at
+its output) and no pin was over the limit::
+
+    FIGURE eco probe_after_repair: setup 5.0 ps, hold 14.8 ps at the slow corner and 5.1 ps at the fast one, 0 pins over the slew limit
+
+The script now carries both changes, but that version has not been routed
+or signed off yet.
 
 Taking the surplus hold buffers out with ``remove_buffers`` failed twice. A
 buffer whose output pin had been named in a ``find_timing_paths -through``

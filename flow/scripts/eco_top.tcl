@@ -52,6 +52,10 @@ proc figures {label} {
     $slew pins over the slew limit"
 }
 
+# Nets that repair adds have no SPEF, and without an estimate they are
+# timed on pin loads alone (EST-0027), which left BUFx2 driving 130 um nets.
+# The estimate comes first, so the SPEF overrides it on every existing net.
+estimate_parasitics -placement
 read_parasitics $spef
 figures before
 constrain slow
@@ -242,9 +246,11 @@ foreach {endpoint miss buffers} $chains {
 puts "FIGURE eco hold buffers swapped to SLVT $swapped"
 
 # Setup at the slow window, then hold at the fast one, which must leave
-# setup the difference of the windows too
+# setup the difference of the windows too. Setup repair removes no buffer,
+# since the incremental global router then fails to merge the two routed
+# nets and stops the session (GRT-0703).
 constrain slow
-repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 constrain fast
 repair_timing -hold -hold_margin $margin -setup_margin [expr {$margin + $window}] -repair_tns 100
 
