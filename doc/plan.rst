@@ -303,22 +303,37 @@ Power
 -----
 
 The partition has M1 and M2 rails, M5 and M6 straps and M4 to M5 connects on
-its SRAMs. Its M6 straps are its supply pins. The top adds M5 and M6 in the
-spine and an M8 and M9 mesh whose M9 straps are its supply pins. M7 straps of
-each rail, at most 25 um apart, land on every partition M6 strap and on the
-spine's M6. A band near the middle of each partition row is kept free of M7
-straps for the AXI and APB signals.
+its SRAMs. Its M6 straps are its supply pins, in VDD and VSS pairs 0.384 um
+apart every 5.4 um. The top adds M5 and M6 in the spine, M7 straps every 12 um
+a rail and M8 straps every 10 um over the spine, and M9 straps of 1 um every
+4 um over the whole die, which are its supply pins. Over each partition the
+top lays its own M7 and M8 (table below). A band near the middle of each
+partition row is kept free of M7 straps for the AXI and APB signals.
+
+==========  ===============================  ==============================
+layer       over the partitions              over the spine
+==========  ===============================  ==============================
+M7          0.544 um, a rail every 1.232 um  0.544 um, a rail every 12 um
+M8          1.6 um, a rail every 5.4 um      1.6 um, a rail every 10 um
+M9          1 um, a rail every 4 um          1 um, a rail every 4 um
+==========  ===============================  ==============================
 
 The static IR drop limit is 3% per rail in total, shared as 1.5% in the
 partition and 1.5% at the top, since the two drops add. The partition's own
 run is fed only at the M7 landing points, so its share includes the drop along
 M6 between landings (R13). The SRAMs draw 4 mW per 256x64 and 7 mW per 256x128.
 
-The partition meets its share (0.90%, run ``part-eco-slew``). The top does
-not: fed over its M9 straps, it drops 7.99% (run ``top-route``), worst in the
-middle of NW and NE, where each partition draws 73.4 mW through M7 straps
-0.544 um wide every 6 um and an M8 and M9 mesh of 1.6 um straps every 30 um.
-The grid over the partitions needs wider or denser straps on M7 to M9.
+The static analysis at the top draws each partition's 73.4 mW (105 mA) from
+the middle of its M6 rails. The first grid brought it there over M7 straps
+every 12 um a rail, with M8 and M9 of 1.6 um every 30 um, and dropped 7.99%
+(run ``top-route``). Most of it lay in the last few microns: 6 to 9 mA per
+rail ran along M6 to the nearest M7 strap and through a six-cut via. The grid
+over the partitions now puts an M7 strap of each rail 0.3 um either side of
+the middle, an M8 strap of each rail 1.15 um off its rail and an M9 strap
+1 um off the middle, so that every rail reaches M9 through a short via stack.
+A probe on the placed top with the sign-off's own model gave 0.75% on both
+rails (run ``top-grid-ir``). With the new landing points the partition drops
+0.80% (run ``part-ir-grid``).
 
 Clock
 -----
