@@ -119,6 +119,49 @@ foreach {name old_net} $::sram_clock_pins {
   incr index
 }
 
+# Partition clock nets apart
+# The router keeps clock nets on M4 to M7 only where no sink hangs on them,
+# and a partition's clock pin counts as one. A net that feeds a partition and
+# a branch of the tree (the branch to bus stage 1's gate) took M2 and M3 over
+# 52 um and 236 ps at FF. Such a branch gets a buffer at the net's driver,
+# so that its long wire is a clock net of its own.
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set partitions 0
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      incr partitions
+    } else {
+      lappend branches $iterm
+    }
+  }
+  if {$driver eq "" || !$partitions || ![llength $branches]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_branch_$index]
+  set output [odb::dbNet_create $block clkbuf_branch_${index}_net]
+  $output setSigType CLOCK
+  foreach iterm $branches {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 215 "[$net getName]: [llength $branches] branch sinks behind [$buffer getName]"
+  incr index
+}
+
 # Constraints with the tree
 # Port budgets count from the mean arrival of the registers, so the SDC is
 # read again now that the tree exists. The hook runs inside a proc, and the
