@@ -15,3 +15,6 @@ top-route,gds,-0.036,-0.688,-0.016,0,0,94230
 top-route-eco,gds,-0.098,-1.036,-0.000,0,0,94249
 top-rtl-pairing,place,-0.124,-0.124,-0.016,0,,93673
 top-eco-fast-hold,finish,-0.001,-0.001,0.001,,,
+top-grid-ir,place,,,,,,
+part-ir-grid,gds,,,,,,
+top-route-grid,grt,-0.065,-0.065,-0.005,0,,

@@ -14,11 +14,16 @@ OpenROAD-flow-scripts.
 
 **Status: not signed off.** Both levels are routed to GDS at full size from
 the frozen RTL (commit 30559d5, see `runs/rtl-freeze.rst`). The partition's
-whole sign-off run passes (SIGNOFF PASS, run part-eco-slew). The top's whole
-sign-off run after its ECO stage (run top-route-eco) gives SIGNOFF OPEN with
-24 checks passing and five open: static IR drop, setup on the AXI4 read data,
-slew at 43 pins, clock slew at one pin, and the proof of the final netlist
-against the RTL. Every open item stands in `signoff/pending` with its figure.
+whole sign-off run passes (SIGNOFF PASS, run part-eco-slew). The top's last
+whole sign-off run (run top-route-eco) gives SIGNOFF OPEN with 24 checks
+passing and five open: static IR drop, setup on the AXI4 read data, slew at
+43 pins, clock slew at one pin, and the proof of the final netlist against
+the RTL. A rebuilt top (run top-route-grid) carries the fixes of each: a
+denser grid over the partitions (`runs/top-grid-ir.rst`), synthesis that
+keeps the register arrays' names (`runs/top-rtl-pairing.rst`), an ECO that
+repairs hold at the fast corner's window (`runs/top-eco-fast-hold.rst`) and
+11.984 um channels. Its sign-off run had not finished at this commit. Every
+open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -43,11 +48,11 @@ only, so every figure that rests on them is an estimate.
 | clock slew at TT | 60 ps | top 65.1 ps at one ingress register | top-route-eco | open |
 | hold buffers | under 10% of cell area | partition 4.14%, top 8.42% | part-eco-slew, top-route-eco | met |
 | partition utilization | 54% | 52.9% (54 +- 2 accepted) | part-eco-slew | met |
-| channels between partitions | 12 um at most | 12.032 um | top-route-eco | open by 0.032 um |
+| channels between partitions | 12 um at most | 11.984 um (`make check-floorplan-figures` on the placed top) | top-route-grid | met |
 | routing layers | partition M1 to M6, top to M7, M8/M9 power | partition M2 to M6, top M2 to M7 | part-eco-slew, top-route-eco | met |
 | global route of the top | no overflow | 0 edges | top-grt-channel, top-route | met |
 | SLVT | 35% of cells at most | partition 17.6%, top 13.1% | part-eco-slew, top-route-eco | met |
-| static IR drop | 1.5% per level | partition 0.90% fed at the top's M7 landing points; top 7.99% | part-eco-slew, top-route-eco | top open |
+| static IR drop | 1.5% per level | partition 0.80% fed at the new grid's 2,703 landing points; top 7.99%, and 0.75% in a probe of the new grid on the placed top | part-ir-grid, top-route-eco, top-grid-ir | top open until the sign-off run of top-route-grid |
 | slew, capacitance | Liberty | partition met; top 43 pins over 320 ps at SS, worst 378.5 ps | part-eco-slew, top-route-eco | top open |
 | DRC, LVS | clean | 0 and pass at both levels | part-eco-slew, top-route-eco | met |
 | final netlist against the RTL | proved | partition proved; top: 2,412 register next states reported as differing on the routed top, proved on the top synthesized with the register arrays mapped first | part-eco-slew, top-route-eco, top-rtl-pairing | top open |
@@ -95,21 +100,15 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- Top: static IR drop of 7.99% against 1.5%. The partitions' current comes
-  down the top's M7 straps, and the grid over the partitions needs wider or
-  denser M7 to M9 straps, which is a new floorplan of the top.
-- Top: setup -97.8 ps at SS on the AXI4 read data. The ECO's hold repair,
-  which takes the slow corner's neighbour window at FF too, put 172 ps of
-  buffers on those inputs where sign-off leaves 24 ps of hold. The next round
-  repairs hold in a fast-corner session and takes the surplus off.
-- Top: 43 slew pins, 2 hold endpoints of 0.2 ps, and one clock pin at 65 ps
-  against 60 at TT.
-- Top: the `rtl` check reports 2,412 register next states of the routed
-  top as differing from the RTL. Synthesis had widened four register arrays,
-  so their flip-flops' names pointed at other elements of the RTL (run
-  `top-rtl-pairing`). The top's synthesis now maps the arrays first, and the
-  check passes on the top synthesized, floorplanned and placed that way. The
-  routed top has not been rebuilt with it yet.
-- Top: the channels are 12.032 um wide, 0.032 um over the limit
-  (`MUB_CHANNEL = 11.98` fixes it at the next floorplan).
-- `make signoff` has not yet been run end to end from a clean checkout.
+- Top: the sign-off run of the rebuilt top (top-route-grid) and the
+  project's own checks on it. Its fixes were judged only by probes and on a
+  copy of the old routed top: static IR drop 0.75% in a probe of the new grid
+  (7.99% before), the `rtl` check passing on the top synthesized, floorplanned
+  and placed with the arrays mapped, and the new ECO on the copy giving setup
+  -0.9 ps at SS, hold +0.6 ps at FF, clock slew within 60 ps and 66 slew pins
+  (a fix of that slew is in the ECO, not yet judged after routing).
+- Top: `scan_out[1]` missed setup by 65 ps in func after global routing of
+  top-route-grid, left to the ECO.
+- `make signoff` from a clean clone of commit c398457 was still running at
+  this commit (the partition's part passed, SIGNOFF PASS, 27 checks, the same
+  as part-eco-slew).
