@@ -18,3 +18,4 @@ top-eco-fast-hold,finish,-0.001,-0.001,0.001,,,
 top-grid-ir,place,,,,,,
 part-ir-grid,gds,,,,,,
 top-route-grid,grt,-0.065,-0.065,-0.005,0,,
+make-signoff-clean,gds,-0.098,-1.036,-0.000,0,0,94249

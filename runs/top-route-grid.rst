@@ -55,3 +55,13 @@ and tree cells, so that the branch is a net of its own::
 The worst hold after global routing went from -269.5 to -70.6 ps, again on
 the stage 1 registers, and the router's repair took it from there. Global
 routing had no overflow on any layer.
+
+After the router's repair, global routing ended at setup -65.0 ps on one
+endpoint (``scan_out[1]``, left to the ECO) and hold -5.5 ps, with 2,181 hold
+buffers added; the hold buffers were 5.17% of cell area after the tree.
+
+Not done here: detailed routing was in its third pass (17,641, 3,103 and
+2,437 violations after passes 0 to 2) when the session ended, so the ECO,
+finishing, GDS, the sign-off run and the project's checks of this run are
+still to come. The figures above are the flow's own, on estimated or global
+route wires.

@@ -109,6 +109,9 @@ scan shift simulation (`doc/scan.rst`).
   (a fix of that slew is in the ECO, not yet judged after routing).
 - Top: `scan_out[1]` missed setup by 65 ps in func after global routing of
   top-route-grid, left to the ECO.
-- `make signoff` from a clean clone of commit c398457 was still running at
-  this commit (the partition's part passed, SIGNOFF PASS, 27 checks, the same
-  as part-eco-slew).
+- `make signoff` ran from a clean clone of commit c398457
+  (`runs/make-signoff-clean.rst`): both levels to GDS, both whole sign-off
+  runs with figures equal to part-eco-slew and top-route-eco, scan shift of
+  2 + 9 chains passing, and the project's checks, where flat timing fails as
+  listed. It had not finished the hand-off views at this commit. The commits
+  after c398457 have not been through it.
