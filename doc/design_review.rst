@@ -82,7 +82,7 @@ First review
      - With sparse M7 landings the drop along partition M6 straps reaches 1.9%, and neither level's run sees it.
      - medium
      - M7 straps at most 25 um apart; the partition's IR run is fed only at the landing points.
-     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew; the top's 7.99% in run top-route is open
+     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew, 0.80% at the landings of the new top grid in run part-ir-grid; the top's 7.99% in run top-route is open, 0.75% in a probe of the new grid (run top-grid-ir) until the sign-off run of top-route-grid
 
 Second review
 -------------
