@@ -6,6 +6,7 @@ TOP_CTS_IN := $(addprefix $(SCRIPTS)/,cts_top.tcl post_cts_top.tcl) $(PART)/mub_
 TOP_ROUTE_IN := $(SCRIPTS)/routing_layers_top.tcl
 TOP_ECO_IN := $(SCRIPTS)/eco_top.tcl
 TOP_FINISH_IN := $(SCRIPTS)/final_top.tcl
+TOP_REPORTS := $(BUILD)/mub_top/reports/asap7/mub_top/base
 
 $(eval $(call stamp_rule,mub_top,cts,Clock tree,$(TOP_CTS_IN)))
 $(eval $(call stamp_rule,mub_top,route,Routing,$(TOP_ROUTE_IN)))
@@ -21,14 +22,22 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,mub_top,route)
 $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_2_route do-5_3_fillcell
 
-# Timing and slew ECO on the routed database. It writes 5_route.odb, which
-# finishing reads, and the extraction that it reads runs in a session of
-# its own.
+# Timing and slew ECO on the routed database, in two rounds: the second
+# repairs on the extraction of the first, whose new nets the first could only
+# estimate. Each round repairs in one session and routes in another, and the
+# route session runs again where the router stops on a pin without access
+# point (eco_top.tcl). The first round reads the extraction of a session of
+# its own; the second writes 5_route.odb, which finishing reads.
+top_eco_step = $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl MUB_ECO_STEP=$(1) \
+  MUB_ECO_IN=$(2) MUB_ECO_OUT=$(3) MUB_ECO_DRC_IN=$(4) RUN_LOG_NAME_STEM=5_4_$(3)_$(1)
+top_eco_round = $(call top_eco_step,repair,$(1),$(2),$(3)) && \
+  { $(call top_eco_step,route,$(1),$(2)) || $(call top_eco_step,route,$(1),$(2)) || \
+    $(call top_eco_step,route,$(1),$(2)); }
+
 $(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
-	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run MUB_ECO_STEP=extract \
-	  RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run MUB_ECO_STEP=repair \
-	  RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call top_eco_step,extract,5_3_fillcell,5_3_fillcell)
+	$(call top_eco_round,5_3_fillcell,5_4_eco1,)
+	$(call top_eco_round,5_4_eco1,5_route,$(TOP_REPORTS)/5_4_eco1_drc.rpt)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,mub_top,finish)

@@ -1,12 +1,26 @@
 # Timing and slew ECO on the routed top, ahead of finishing
 
+# The ECO runs in rounds. Each round reads a routed database and its SPEF
+# (MUB_ECO_IN, without suffix), and writes MUB_ECO_OUT: the repair session
+# (MUB_ECO_STEP=repair) writes OUT_grt.odb with the changed nets unrouted, and
+# the route session (MUB_ECO_STEP=route) routes it in a fresh session and
+# writes OUT.odb and OUT.spef. A second detailed_route in one session left
+# 280 shorts that it could not mend in 64 passes, so the router runs once a
+# session.
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set eco_in [expr {[info exists ::env(MUB_ECO_IN)] ? $::env(MUB_ECO_IN) : "5_3_fillcell"}]
+set eco_out [expr {[info exists ::env(MUB_ECO_OUT)] ? $::env(MUB_ECO_OUT) : "5_route"}]
+if {$::env(MUB_ECO_STEP) eq "route"} {
+  load_design ${eco_out}_grt.odb 5_1_grt.sdc
+} else {
+  load_design $eco_in.odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+set spef $::env(RESULTS_DIR)/$eco_in.spef
 
 # Extraction
 # extract_parasitics rewrites every wire and drops the router's patches, so
@@ -50,6 +64,60 @@ proc figures {label} {
     hold [format %.1f $slow_hold] ps at the slow corner\
     and [format %.1f [worst_slack -min -corner fast]] ps at the fast one,\
     $slew pins over the slew limit"
+}
+
+# Route session
+# The router can stop with DRT-1231 on a pin that lost its access points
+# next to a moved or new cell, on a net that the repair did not touch. The
+# wires of every net on such a pin's cell are then destroyed, the database
+# is written again, and the session fails, so that the next one routes from
+# there (top_backend.mk tries three times).
+if {$::env(MUB_ECO_STEP) eq "route"} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+      utl::error FLW 312 "The ECO's detailed routing failed: $message"
+    }
+    set destroyed 0
+    foreach pin $pins {
+      # The router prints the name as the database holds it, brackets
+      # escaped.
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 313 "DRT-1231 names pin $pin, which the database does not hold."
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+          }
+        }
+      }
+    }
+    write_db $::env(RESULTS_DIR)/${eco_out}_grt.odb
+    puts "FIGURE eco routing: DRT-1231 on [llength $pins] pins ([join $pins {, }]), $destroyed wires destroyed; route again"
+    exit 1
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 311 "The ECO left nets unrouted."
+  }
+  write_db $::env(RESULTS_DIR)/$eco_out.odb
+
+  # Result on extracted wires
+  # The database is written first, since extraction drops the router's
+  # patches.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$eco_out.spef
+  read_parasitics $::env(RESULTS_DIR)/$eco_out.spef
+  figures after
+  exit
 }
 
 # Nets that repair adds have no SPEF, and without an estimate they are
@@ -190,7 +258,12 @@ foreach pin [dict values $register_pins] {
 
 # Repair
 # Only cells that the ECO adds or resizes may move, and only their nets are
-# rerouted.
+# rerouted. The buffers above leave the parasitics of their nets half made,
+# and in the second round repair_design then stopped with EST-0104
+# (inconsistent parasitics state), so the estimate and the SPEF are read
+# again first.
+estimate_parasitics -placement
+read_parasitics $spef
 repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
 
 # Surplus hold buffers
@@ -333,16 +406,28 @@ dict for {name net} $nets {
   }
 }
 puts "FIGURE eco nets rerouted [dict size $nets]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 311 "The ECO left nets unrouted."
+# Nets that a router's report of the input names (MUB_ECO_DRC_IN) are
+# routed again too.
+if {[info exists ::env(MUB_ECO_DRC_IN)] && $::env(MUB_ECO_DRC_IN) ne ""} {
+  set report [open $::env(MUB_ECO_DRC_IN)]
+  set marked 0
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets $name]} {
+          dict set nets $name $net
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+          incr marked
+        }
+      }
+    }
+  }
+  close $report
+  puts "FIGURE eco nets rerouted for the input's router violations $marked"
 }
-write_db $::env(RESULTS_DIR)/5_route.odb
-
-# Result on extracted wires
-# The database is written first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
-figures after
+global_route -end_incremental
+write_db $::env(RESULTS_DIR)/${eco_out}_grt.odb
