@@ -104,6 +104,8 @@ export MUB_ECO_GATE_OFFSET = 15
 # Clock pins slower than sign-off's limit at the typical corner get a buffer.
 # The slow corner is the one loaded, and it runs a few ps above typical.
 export MUB_ECO_CLOCK_SLEW = 60
+# A sink that already has a buffer of its own gets this one instead.
+export MUB_ECO_SINK_BUFFER = BUFx12f_ASAP7_75t_R
 
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_typical.lib
 export PRE_FINAL_REPORT_TCL = $(MUB_SCRIPTS)/final_top.tcl

@@ -137,6 +137,11 @@ foreach inst [$block getInsts] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+# The flow's routing layers, clock nets on M4 to M7 among them. Without them
+# the first round of top-route-grid routed the new net from a stray sink's
+# buffer on low metal, and the sink's clock slew came out at 133 ps at TT
+# where the estimate had said 16.8 ps.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Gated bus-stage trees
@@ -235,11 +240,16 @@ puts "FIGURE eco delay buffers ahead of clock gates $index"
 # end of the long wire. A buffer halfway along the wire drives it alone.
 set limit $::env(MUB_ECO_CLOCK_SLEW)
 set index 0
+set stray_sinks [dict create]
+# Every sink is timed before the first buffer goes in: timing the next
+# sink after an insertion stopped with EST-0104 in the second round.
 foreach pin [dict values $register_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew <= $limit} {
-    continue
+  if {$slew > $limit} {
+    dict set stray_sinks $pin $slew
   }
+}
+foreach pin [dict keys $stray_sinks] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   foreach driver [$net getITerms] {
@@ -248,22 +258,37 @@ foreach pin [dict values $register_pins] {
     }
   }
   lassign [$iterm getAvgXY] found x y
+  # A sink that drives its net alone already has a buffer of its own from an
+  # earlier round: that buffer is made stronger. insert_buffer on such a net
+  # stopped with EST-0104 in the second round.
+  set loads [llength [lsearch -all -inline -not [lmap t [$net getITerms] {$t isOutputSignal}] 1]]
+  if {$loads == 1} {
+    foreach t [$net getITerms] {
+      if {[$t isOutputSignal]} {
+        set driver_inst [$t getInst]
+      }
+    }
+    $driver_inst swapMaster [[ord::get_db] findMaster $::env(MUB_ECO_SINK_BUFFER)]
+    continue
+  }
   insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $pin \
     -location [list [expr {($x0 + $x) / 2 / $dbu}] [expr {($y0 + $y) / 2 / $dbu}]] \
     -buffer_name eco_sink_${index}_ -net_name eco_sink_net_${index}_
-  puts [format "FIGURE eco clock sink %s: %.1f ps, now %.1f ps" [get_full_name $pin] $slew \
-    [get_property $pin slew_max]]
   incr index
 }
 
 # Repair
 # Only cells that the ECO adds or resizes may move, and only their nets are
-# rerouted. The buffers above leave the parasitics of their nets half made,
-# and in the second round repair_design then stopped with EST-0104
-# (inconsistent parasitics state), so the estimate and the SPEF are read
-# again first.
+# rerouted. The buffers above leave the parasitics of their nets half made:
+# in the second round, timing a stray sink right after its buffer stopped
+# with EST-0104 (inconsistent parasitics state). The estimate and the SPEF
+# are read again before anything is timed.
 estimate_parasitics -placement
 read_parasitics $spef
+dict for {pin slew} $stray_sinks {
+  puts [format "FIGURE eco clock sink %s: %.1f ps, now %.1f ps" [get_full_name $pin] $slew \
+    [get_property $pin slew_max]]
+}
 repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
 
 # Surplus hold buffers
