@@ -190,6 +190,9 @@ At SS the flat groups were::
 so the top's tree reaches the four partitions' clock pins 62 ps apart, where
 ``top-route-eco`` had 88.7 ps of skew in all. Not diagnosed here.
 
+``runs/pictures/mub_top_routed.png`` shows this database (written by
+``flow/scripts/picture_routed_top.tcl``; M1 and the supply nets hidden).
+
 Static IR drop
 --------------
 
