@@ -17,5 +17,5 @@ top-rtl-pairing,place,-0.124,-0.124,-0.016,0,,93673
 top-eco-fast-hold,finish,-0.001,-0.001,0.001,,,
 top-grid-ir,place,,,,,,
 part-ir-grid,gds,,,,,,
-top-route-grid,gds,-0.009,-0.040,-0.021,0,0,94647
+top-route-grid,gds,-0.008,-0.009,0.005,0,0,94659
 make-signoff-clean,gds,-0.098,-1.036,-0.000,0,0,94249

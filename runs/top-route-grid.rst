@@ -190,7 +190,7 @@ At SS the flat groups were::
 so the top's tree reaches the four partitions' clock pins 62 ps apart, where
 ``top-route-eco`` had 88.7 ps of skew in all. Not diagnosed here.
 
-``runs/pictures/mub_top_routed.png`` shows this database (written by
+``runs/pictures/mub_top_routed.png`` shows the second round's database (written by
 ``flow/scripts/picture_routed_top.tcl``; M1 and the supply nets hidden).
 
 Static IR drop
@@ -241,4 +241,82 @@ brought its clock slew only from 152 to 123 ps (estimated), because its net
 lies on low metal; the ECO now sets the flow's routing layers before its
 global routing (after this round started, not run yet).
 
-ROUND2_RESULT
+The second round's route session routed from the first try, with no
+DRT-1231, in about an hour on 6 threads with its extraction (4,239
+violations after the first pass,
+0 at the end). On its own extraction::
+
+    FIGURE eco after: setup -8.4 ps, hold 16.3 ps at the slow corner and 4.9 ps at the fast one, 91 pins over the slew limit
+
+Hold at FF is mended. Setup stays at the AXI4 port paths the repair could
+not mend (``m_axi_rvalid`` into ``u_axi/accepted_q[7]``, -8.4 ps, and
+``scan_out[1]`` in func, -0.7 ps). The slew misses hardly moved: the worst
+are the five loads of ``u_xbar/wire20298``, a BUFx16f that the first
+round's ``repair_design`` put at x = 162 um to drive AO22 inputs at 186,
+241 and 266 um (772 ps at SS). Both rounds sized these buffers on the
+placement estimate, which the routed wires exceed.
+
+Sign-off of the second round
+----------------------------
+
+Finishing, GDS and a whole ``signoff run signoff/mub_top.toml -j 8
+--record`` followed (started 03:40 UTC):
+
+    SIGNOFF FAIL mub_top (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``clocks`` failed only because nothing failed under its pending row any
+more; the row is removed in this commit. ``--record`` renewed
+``runs/signoff.csv`` with this run's figures.
+
+=====================================  ===========================================
+check                                  result
+=====================================  ===========================================
+``slack``                              setup -8.4 ps at SS in func on one endpoint
+                                       (``m_axi_rvalid`` into
+                                       ``u_axi/accepted_q[7]``), output setup
+                                       -0.7 ps on ``scan_out[1]`` in func; hold
+                                       passes at every mode and corner (+4.9 ps
+                                       at FF)
+``clocks``                             passes: clock slew within 60 ps (the stray
+                                       sink's buffer, now BUFx12f), port registers
+                                       within the 44.45 ps of the mean
+``electrical``                         91 pins over 320 ps at SS, worst 772.2 ps
+``ir``                                 2.42% on VDD, 2.18% on VSS, at the same two
+                                       buffers
+``routing``                            passes: 0 opens, 0 shorts, 0 rule
+                                       violations
+``rtl``, ``equiv``, ``gatesim``          pass; ``rtl`` rests on random cycles for 4
+                                       of 23,225 compare points
+``drc``, ``lvs``                       pass; the deck ran on 284 of 1,419 windows
+other checks                           pass (25 in all)
+=====================================  ===========================================
+
+The project's checks on this database (``make -k checks``;
+``scripts/scan_shift.py mub_top``):
+
+=====================================  ===========================================
+check                                  result
+=====================================  ===========================================
+flat timing, func, SS                  setup -22.6 ps (``g_bank[3].wdata_q[29]``
+                                       to ``scan_out[1]``, -0.7 ps in the top's
+                                       own run; the difference is not explained),
+                                       hold +9.0 ps
+flat timing, func, FF                  setup +102.6 ps, hold +0.4 ps (across the
+                                       NE boundary)
+flat timing, shift                     passes at SS and FF
+insertion, skew across both levels     insertion 580.2 ps at SS; skew 142.8 ps at
+                                       SS and 113.9 ps at FF (limit 100)
+floorplan figures                      pass: partition 52.9%, channels 11.984 um
+reset X simulation                     passes on the RTL and both final netlists
+hold cells, SLVT (top)                 8.67% of cell area, 13.59% of cells: pass
+scan inputs                            pass
+scan shift                             passes: 9 top chains flush
+=====================================  ===========================================
+
+The skew is the tree's: at SS the NE partition's flops are clocked 61 ps
+after NW's (means 509.8 and 449.2 ps) and the spine's own registers spread
+from 449.0 to 580.2 ps, where ``top-route-eco`` had 88.7 ps across both
+levels. Neither ECO round touched the tree beyond the stray sinks.
+
+Not done here: the ECO's routing-layer change, a fix of the IR hot spot, of
+the skew and of the slew misses, and the port arrival check on this top.
