@@ -45,11 +45,13 @@ check-flat:
 	  $(call flat_session,$(mode),$(corner),$(CHECKS_ROOT)/scripts/flat_timing.tcl) > $$log 2>&1 || true; \
 	  cat $$log; \
 	  if [ "$$(tail -n 1 $$log)" != PASS ]; then failed=1; fi;)) \
-	echo "flat timing, worst slack by mode and corner (ps)"; \
+	echo "flat timing, worst slack by mode and corner (ps), ports included and between internal pins"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  printf '  %-6s %-5s setup %9s  hold %9s  %s\n' $(mode) $(corner) \
+	  printf '  %-6s %-5s setup %9s (internal %9s)  hold %9s (internal %9s)  %s\n' $(mode) $(corner) \
 	    "$$(awk '/^setup worst/ {print $$3}' $(CHECKS_OUT)/flat/$(mode)_$(corner).log)" \
+	    "$$(awk '/^setup internal worst/ {print $$4}' $(CHECKS_OUT)/flat/$(mode)_$(corner).log)" \
 	    "$$(awk '/^hold  worst/ {print $$3}' $(CHECKS_OUT)/flat/$(mode)_$(corner).log)" \
+	    "$$(awk '/^hold  internal worst/ {print $$4}' $(CHECKS_OUT)/flat/$(mode)_$(corner).log)" \
 	    "$$(tail -n 1 $(CHECKS_OUT)/flat/$(mode)_$(corner).log)";)) \
 	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; echo PASS
 
