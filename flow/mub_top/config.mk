@@ -106,6 +106,27 @@ export MUB_ECO_GATE_OFFSET = 15
 export MUB_ECO_CLOCK_SLEW = 60
 # A sink that already has a buffer of its own gets this one instead.
 export MUB_ECO_SINK_BUFFER = BUFx12f_ASAP7_75t_R
+# Leaf buffers of registers that miss setup may become these flavours.
+export MUB_ECO_SKEW_CELLS = BUFx24_ASAP7_75t_R
+
+# New nets are estimated with 1.4 times the platform's resistance and 1.8
+# times its capacitance, near what the routed slew misses of top-route-grid
+# extracted to.
+export MUB_ECO_WIRE_SCALE = 1.4 1.8
+
+# Clock balance (eco_clock_top.tcl), in ps: the spine's sinks are brought
+# within 85 ps (plus derate) of the latest, the partition pins within half a
+# stage of each other. A stage is one BUFx24 driving another, 27.5 ps late
+# at SS and 15.4 ps early at FF in the sign-off reports of top-route-grid.
+# A driver among the latest 30 ps, with over 25 ps of wire at its input, is
+# fed again from a level up.
+export MUB_ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+export MUB_ECO_SKEW = 85
+export MUB_ECO_CLOCK_STEP = 27.5 15.4
+export MUB_ECO_LATE_WINDOW = 30
+export MUB_ECO_WIRE_DELAY = 25
+# Root buffers at a row end beside a macro move this far along the row (um).
+export MUB_ECO_ROW_END_SHIFT = 7
 
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_typical.lib
 export PRE_FINAL_REPORT_TCL = $(MUB_SCRIPTS)/final_top.tcl

@@ -1,4 +1,4 @@
-# Timing and slew ECO on the routed top, ahead of finishing
+# Clock, timing and slew ECO on the routed top, ahead of finishing
 
 # The ECO runs in rounds. Each round reads a routed database and its SPEF
 # (MUB_ECO_IN, without suffix), and writes MUB_ECO_OUT: the repair session
@@ -6,7 +6,9 @@
 # the route session (MUB_ECO_STEP=route) routes it in a fresh session and
 # writes OUT.odb and OUT.spef. A second detailed_route in one session left
 # 280 shorts that it could not mend in 64 passes, so the router runs once a
-# session.
+# session. MUB_ECO_MODE picks what the repair session does: clock balances
+# the tree (eco_clock_top.tcl), repair mends slew, setup and hold, and skew
+# only swaps leaf buffers between flavours and writes OUT.odb at once.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_in [expr {[info exists ::env(MUB_ECO_IN)] ? $::env(MUB_ECO_IN) : "5_3_fillcell"}]
@@ -129,6 +131,16 @@ figures before
 constrain slow
 set slow_window $::port_tolerance
 
+# A skew round only swaps leaf buffers between flavours of one footprint,
+# which keeps every wire, so it writes the database without routing.
+if {[info exists ::env(MUB_ECO_MODE)] && $::env(MUB_ECO_MODE) eq "skew"} {
+  set margin $::env(MUB_ECO_MARGIN)
+  source [file join [file dirname [info script]] eco_skew_top.tcl]
+  figures after
+  write_db $::env(RESULTS_DIR)/$eco_out.odb
+  exit
+}
+
 # Cells present before the ECO, with their masters, so that the cells it
 # adds or resizes can be found afterwards
 set masters [dict create]
@@ -144,6 +156,24 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Nets that the ECO adds are estimated on wires a share heavier than the
+# platform's. Both rounds of top-route-grid sized buffers on the stock
+# estimate, and the routed nets came out with about twice its capacitance
+# (u_xbar/net20297, 62 fF), which left 91 pins over the slew limit.
+lassign $::env(MUB_ECO_WIRE_SCALE) scale_r scale_c
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $scale_r}] -capacitance [expr {1.73323E-01 * $scale_c}]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_parasitics $spef
+
+# Clock rounds balance the tree and repair nothing (MUB_ECO_MODE=clock).
+set clock_round [expr {[info exists ::env(MUB_ECO_MODE)] && $::env(MUB_ECO_MODE) eq "clock"}]
+set clock_buffers {}
+if {$clock_round} {
+  source [file join [file dirname [info script]] eco_clock_top.tcl]
+}
+
+if {!$clock_round} {
 # Gated bus-stage trees
 # The tree builder balances a clock gate's input as a sink of its own, so the
 # registers behind the bus stages' gates came out about 67 ps ahead of the
@@ -343,6 +373,9 @@ foreach {endpoint miss buffers} $chains {
 }
 puts "FIGURE eco hold buffers swapped to SLVT $swapped"
 
+# Useful skew at the leaves
+source [file join [file dirname [info script]] eco_skew_top.tcl]
+
 # Setup at the slow window, then hold at the fast one, which must leave
 # setup the difference of the windows too. Setup repair removes no buffer,
 # since the incremental global router then fails to merge the two routed
@@ -379,6 +412,7 @@ puts "FIGURE eco delay cells on hold misses $index"
 # Slew again, since setup repair sizes loads up
 constrain slow
 repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
+}
 
 # The threshold voltage flavours of a cell share its footprint and pins, so
 # a cell that changed only its flavour keeps its place and its wires.
@@ -396,7 +430,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "FIGURE eco cells added or resized [llength $changed]"
+# Clock buffers that the balance moved keep their master and must move too
+foreach inst $clock_buffers {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
+puts "FIGURE eco cells added, resized or moved [llength $changed]"
 
 # Legalization of the changed cells alone
 set locked {}
