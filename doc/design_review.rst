@@ -22,7 +22,7 @@ First review
      - A bus stage whose valid flop sits behind its own clock gate keeps valid high with the gate closed, so one beat leaves again in every later cycle.
      - high
      - Valid flops are clocked every cycle. Only the 288 data flops of a stage are gated, by the valid entering it.
-     - bus checker in every run (beats with gaps), test=workload; again on the top's final netlist (gatesim, runs top-route and top-route-grid)
+     - bus checker in every run (beats with gaps), test=workload; again on the top's final netlist (gatesim, runs top-route, top-route-grid and top-eco-clock)
    * - R2
      - The engine owns a fetch bank and a write-back bank at once. With owner-only select both banks take its requests, and W beats carry the two pages ORed together.
      - high
@@ -47,12 +47,12 @@ First review
      - rst_n with bursts open: stale R beats and B responses of the old bursts are taken for new ones. The same on an error path reset.
      - high
      - The AXI port's reset is rst_n and the fabric resets with it. On an error response every issued burst is completed before the engine stops.
-     - test=axi_error (rst_n mid-burst, R and B errors, C7); test=reset; again on the top's final netlist (gatesim, runs top-route and top-route-grid)
+     - test=axi_error (rst_n mid-burst, R and B errors, C7); test=reset; again on the top's final netlist (gatesim, runs top-route, top-route-grid and top-eco-clock)
    * - R7
      - rst_n clears the bus valid flops; beats in the stages or sent during reset are lost.
      - high
      - rst_n does not touch the bus.
-     - test=reset (rst_n during bus traffic); scripts/reset_xsim.py; again on the top's final netlist (gatesim, runs top-route and top-route-grid)
+     - test=reset (rst_n during bus traffic); scripts/reset_xsim.py; again on the top's final netlist (gatesim, runs top-route, top-route-grid and top-eco-clock)
    * - R8
      - Flush under continuous traffic never finds all partitions idle.
      - medium
@@ -67,7 +67,7 @@ First review
      - Partitions leave reset later than the top, so records are taken while a partition is still in reset.
      - medium
      - Every clk register enters and leaves reset on the same edge; ready outputs are low while any is in reset.
-     - test=reset (minimum length, random start, first-cycle access); the bench fails any cycle with upd_ready at 1 in reset; again on the top's final netlist (gatesim, runs top-route and top-route-grid)
+     - test=reset (minimum length, random start, first-cycle access); the bench fails any cycle with upd_ready at 1 in reset; again on the top's final netlist (gatesim, runs top-route, top-route-grid and top-eco-clock)
    * - R11
      - About 1,800 horizontal nets cross the spine against about 1,770 usable tracks with 14 um corridors.
      - medium
@@ -77,12 +77,12 @@ First review
      - SRAMs clocked 40 ps early spend skew and leave about 10 ps of hold margin at FF.
      - medium
      - SRAM clock pins are balanced with their registers, and each SRAM input gets a delay cell.
-     - scripts/flat_timing.tcl at FF and scripts/clock_groups.tcl on runs part-eco-slew and top-route-grid (open: hold -20.9 ps at one stray register and -0.3 ps across the NE boundary, skew 114.1 ps at FF; see signoff/pending); scripts/cell_mix.py (4.14% and 8.60% hold-cell area)
+     - scripts/flat_timing.tcl at FF and scripts/clock_groups.tcl on runs part-eco-slew and top-eco-clock: skew 85.9 ps at SS and 78.2 ps at FF, boundary hold passes; open: hold -2.1 ps at FF at one spine register's SI pin (see signoff/pending); scripts/cell_mix.py (4.14% and 8.80% hold-cell area)
    * - R13
      - With sparse M7 landings the drop along partition M6 straps reaches 1.9%, and neither level's run sees it.
      - medium
      - M7 straps at most 25 um apart; the partition's IR run is fed only at the landing points.
-     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew, 0.80% at the landings of the new top grid in run part-ir-grid; the top's 7.99% in run top-route fell to 2.42% with the new grid (run top-route-grid), open: the rest sits at the clock tree's root buffers at a row end beside a bank SRAM
+     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew, 0.80% at the landings of the new top grid in run part-ir-grid; the top's 7.99% in run top-route fell to 2.42% with the new grid (run top-route-grid) and to 1.34% (9.3 mV) once the clock buffers left the row ends beside the bank SRAMs (run top-eco-clock)
 
 Second review
 -------------
