@@ -22,7 +22,9 @@ flavours. Its sign-off run leaves two checks open: hold at FF (-6.7 ps on one
 bus stage 1 input, and three endpoints within 2.1 ps) and slew at 5 pins of
 one net. Static IR drop, setup, skew across both levels and the port
 registers now pass. The project's flat timing adds the same hold miss of
-2.1 ps. Every open item stands in `signoff/pending` with its figure.
+2.1 ps, and its port arrival check fails at SS and FF, where the tree's mean
+arrival misses the stated one by 9 and 15 ps. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
