@@ -4,7 +4,7 @@
 # Liberty views, so a new view starts the top again from the tree.
 TOP_CTS_IN := $(addprefix $(SCRIPTS)/,cts_top.tcl post_cts_top.tcl) $(PART)/mub_part_slow.lib $(PART)/mub_part_fast.lib
 TOP_ROUTE_IN := $(SCRIPTS)/routing_layers_top.tcl
-TOP_ECO_IN := $(addprefix $(SCRIPTS)/,eco_top.tcl eco_clock_top.tcl eco_skew_top.tcl)
+TOP_ECO_IN := $(addprefix $(SCRIPTS)/,eco_top.tcl eco_clock_top.tcl eco_skew_top.tcl eco_slew_top.tcl)
 TOP_FINISH_IN := $(SCRIPTS)/final_top.tcl
 TOP_REPORTS := $(BUILD)/mub_top/reports/asap7/mub_top/base
 
@@ -22,9 +22,9 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,mub_top,route)
 $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_2_route do-5_3_fillcell
 
-# Clock, timing and slew ECO on the routed database, in three rounds. The
+# Clock, timing and slew ECO on the routed database, in four rounds. The
 # first balances the clock tree and repairs nothing, since the timer loses
-# the routed wires of every clock net that it changes. The next two repair
+# the routed wires of every clock net that it changes. The next three repair
 # slew, setup and hold, each on the extraction of the one before, whose new
 # nets that one could only estimate. Each round repairs in one session and
 # routes in another, and the route session runs again where the router stops
@@ -43,7 +43,8 @@ $(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
 	$(call top_eco_step,extract,5_3_fillcell,5_3_fillcell)
 	$(call top_eco_round,5_3_fillcell,5_4_eco1,,clock)
 	$(call top_eco_round,5_4_eco1,5_4_eco2,$(TOP_REPORTS)/5_4_eco1_drc.rpt,repair)
-	$(call top_eco_round,5_4_eco2,5_route,$(TOP_REPORTS)/5_4_eco2_drc.rpt,repair)
+	$(call top_eco_round,5_4_eco2,5_4_eco3,$(TOP_REPORTS)/5_4_eco2_drc.rpt,repair)
+	$(call top_eco_round,5_4_eco3,5_route,$(TOP_REPORTS)/5_4_eco3_drc.rpt,repair)
 	$(call top_eco_step,skew,5_route,5_route,,skew) MUB_ECO_MARGIN=1
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_route.sdc
 

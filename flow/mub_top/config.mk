@@ -115,6 +115,12 @@ export MUB_ECO_FAST_CELLS = BUFx24_ASAP7_75t_SL
 # times its capacitance, near what the routed slew misses of top-route-grid
 # extracted to.
 export MUB_ECO_WIRE_SCALE = 1.4 1.8
+# Hold repair estimates new nets on the platform's own wires, on which they
+# come out no slower than routed.
+export MUB_ECO_HOLD_WIRE_SCALE = 1 1
+# Buffer for loads whose routed net still misses the slew limit
+# (eco_slew_top.tcl)
+export MUB_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Clock balance (eco_clock_top.tcl), in ps: the spine's sinks are brought
 # within 85 ps (plus derate) of the latest, the partition pins within half a

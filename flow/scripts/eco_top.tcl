@@ -382,6 +382,12 @@ source [file join [file dirname [info script]] eco_skew_top.tcl]
 # nets and stops the session (GRT-0703).
 constrain slow
 repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+# Hold is repaired on the platform's own wire estimate (MUB_ECO_HOLD_WIRE_SCALE),
+# since the heavier one makes the nets that the repair adds slower than
+# they route: the fifth round of top-eco-clock read hold at FF as met on
+# dma_in_data[79] and routed it at -5.5 ps.
+lassign $::env(MUB_ECO_HOLD_WIRE_SCALE) hold_r hold_c
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $hold_r}] -capacitance [expr {1.73323E-01 * $hold_c}]
 constrain fast
 repair_timing -hold -hold_margin $margin -setup_margin [expr {$margin + $window}] -repair_tns 100
 
@@ -409,9 +415,14 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts "FIGURE eco delay cells on hold misses $index"
 
-# Slew again, since setup repair sizes loads up
+# Slew again, since setup repair sizes loads up, on the heavier estimate
+set_wire_rc -signal -resistance [expr {3.23151E-02 * $scale_r}] -capacitance [expr {1.73323E-01 * $scale_c}]
 constrain slow
 repair_design -slew_margin $::env(MUB_ECO_SLEW_MARGIN)
+
+# Nets that routed round a macro
+set ::dry 0
+source [file join [file dirname [info script]] eco_slew_top.tcl]
 }
 
 # The threshold voltage flavours of a cell share its footprint and pins, so
