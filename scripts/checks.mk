@@ -23,9 +23,9 @@ RESET_X_NETLISTS ?= $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
-.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-own-cases
+.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival check-own-cases
 
-checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in
+checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival
 
 # One sta session per mode and corner. The SPEF of a corner is the one that
 # signoff extracted for it: SS for slow, FF for fast.
@@ -84,6 +84,17 @@ check-scan-in:
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py mub_part $(CHECK_PART_ODB)
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py mub_top $(CHECK_TOP_ODB)
 
+# Port paths with the neighbours clocked at the stated arrival, each level
+# on its signoff run
+check-port-arrival:
+	@failed=0; \
+	for level in mub_part mub_top; do \
+	  run=$(CHECK_PART_RUN); [ $$level = mub_top ] && run=$(CHECK_TOP_RUN); \
+	  echo "$$level:"; \
+	  $(CHECKS_ROOT)/scripts/port_arrival.sh $$level $$run $(CHECKS_OUT)/port_arrival/$$level || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; echo PASS
+
 # Bad inputs from tests/cases. Each must make its check fail for the stated
 # reason, which the pattern after the command finds in the output.
 CASE_PART_ODB ?= $(CHECK_PART_ODB)
@@ -111,5 +122,7 @@ check-own-cases:
 	  $(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/flat_timing.tcl),setup slack,flat_setup_uncertainty)
 	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/scan_in_fanout.py \
 	  mub_part $(CASE_PART_ODB) --plant,other sink,scan_in_planted_d)
+	@$(call expect_fail,NEIGHBOUR_ARRIVAL=300 $(CHECKS_ROOT)/scripts/port_arrival.sh mub_top $(CHECK_TOP_RUN) \
+	  $(CHECKS_OUT)/cases/port_arrival_300,port_arrival_check: FAIL,port_arrival_300)
 	@$(call expect_fail,FLAT_EXTRA_SDC=$(CHECKS_ROOT)/tests/cases/clock_late_source.sdc \
 	  $(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/clock_groups.tcl),clk insertion,clock_late_source)
