@@ -8,7 +8,7 @@ The signoff command judges each level on its own, and the top sees the
 partitions only through their Liberty views. Flat timing, the clock tree
 across both levels, the assembled floorplan, the state of the ports after
 reset and the cell mix need scripts of our own. ``scripts/checks.mk`` holds
-their targets, and ``make checks`` runs all six once the top Makefile
+their targets, and ``make checks`` runs all seven once the top Makefile
 includes it. Every script prints its figures and ends with a line that reads
 PASS or FAIL, and it exits non-zero on FAIL. A missing input, a report that
 cannot be read or a crashed tool also ends in FAIL.
@@ -29,6 +29,9 @@ check-cells                ``cell_mix.py``              hold buffers in cell are
                                                         in cells, each level                  at most 35%
 check-scan-in              ``scan_in_fanout.py``        sinks of the scan_in ports,           SI pins and
                                                         each level                            partition scan_in
+check-port-arrival         ``port_arrival.sh``,         port slack with the neighbours        no negative slack
+                           ``port_arrival_check.tcl``   clocked at the stated arrival +-
+                                                        tolerance, each level at SS, TT, FF
 =========================  ===========================  ====================================  ==================
 
 The inputs are make variables. Their defaults are the flow's final databases
@@ -216,12 +219,20 @@ case                                check                   must report
 ``flat_part_stub.v``                flat timing             partition without cells
 ``flat_setup_uncertainty.sdc``      flat timing             setup slack
 ``clock_late_source.sdc``           clock groups            clk insertion (700 ps later)
+``NEIGHBOUR_ARRIVAL=300``           port arrival, top       ``port_arrival_check: FAIL``
 ==================================  ======================  ======================================
 
 Results so far
 ~~~~~~~~~~~~~~
 
-Neither level is routed yet. The runs below used what exists: the placed
+The figures of the checks on the final routed levels stand in the run
+records (``runs/top-eco-slew.rst`` is the latest) and in the README. The
+rest of this section records the first run of the checks, made before
+either level was routed, and is kept as that run's record. The port arrival
+check came later: with a neighbour at 300 ps it failed on the routed top
+(input hold -123.7 ps at SS, -44.5 ps at TT and -7.1 ps at FF).
+
+At that first run neither level was routed. The runs below used what exists: the placed
 partition, the placed top (its netlist written by an early signoff run), and
 a trial routed partition with 1,055 flops and its SPEF, which stands in for
 the partition in the flat runs. It is not the current partition netlist,

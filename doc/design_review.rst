@@ -77,12 +77,12 @@ First review
      - SRAMs clocked 40 ps early spend skew and leave about 10 ps of hold margin at FF.
      - medium
      - SRAM clock pins are balanced with their registers, and each SRAM input gets a delay cell.
-     - scripts/flat_timing.tcl at FF and scripts/clock_groups.tcl on runs part-eco-slew and top-eco-clock: skew 85.9 ps at SS and 78.2 ps at FF, boundary hold passes; open: hold -2.1 ps at FF at one spine register's SI pin (see signoff/pending); scripts/cell_mix.py (4.14% and 8.80% hold-cell area)
+     - scripts/flat_timing.tcl at FF and scripts/clock_groups.tcl on runs part-eco-slew and top-eco-slew: skew 86.1 ps at SS and 78.5 ps at FF, flat hold +1.4 ps at FF (a boundary path into u_part_sw); scripts/cell_mix.py (4.14% and 8.82% hold-cell area)
    * - R13
      - With sparse M7 landings the drop along partition M6 straps reaches 1.9%, and neither level's run sees it.
      - medium
      - M7 straps at most 25 um apart; the partition's IR run is fed only at the landing points.
-     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew, 0.80% at the landings of the new top grid in run part-ir-grid; the top's 7.99% in run top-route fell to 2.42% with the new grid (run top-route-grid) and to 1.34% (9.3 mV) once the clock buffers left the row ends beside the bank SRAMs (run top-eco-clock)
+     - signoff ir of both levels, the partition fed at its landing points (power.sources): 0.90% in run part-eco-slew, 0.80% at the landings of the new top grid in run part-ir-grid; the top's 7.99% in run top-route fell to 2.42% with the new grid (run top-route-grid) and to 1.34% (9.3 mV) once the clock buffers left the row ends beside the bank SRAMs (run top-eco-clock; 1.34% again in run top-eco-slew)
 
 Second review
 -------------
@@ -110,4 +110,4 @@ Second review
      - Port budgets count from a clock arrival of about 480 ps that neighbours are never told of; a neighbour clocked at 300 ps races hold on the bus by about 180 ps.
      - medium
      - A port clock arrival and tolerance at each corner is a condition on neighbours, used as I/O latency and checked at both ends of the tolerance.
-     - flow/constraints/port_arrival_check.tcl, run on a routed level; budgets.rst
+     - flow/constraints/port_arrival_check.tcl through make check-port-arrival on both routed levels at SS, TT and FF (runs part-eco-slew and top-eco-slew, the top at its measured arrivals of 472, 369 and 312 ps); a neighbour at 300 ps fails it (port_arrival_300); budgets.rst

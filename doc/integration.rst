@@ -47,9 +47,9 @@ tolerance:
 ======  ==========================  =========
 corner  arrival at port registers   tolerance
 ======  ==========================  =========
-SS      480 ps                      30 ps
-TT      360 ps                      25 ps
-FF      295 ps                      20 ps
+SS      472 ps                      30 ps
+TT      369 ps                      25 ps
+FF      312 ps                      20 ps
 ======  ==========================  =========
 
 The derivation and the check that holds the layout to these figures are in

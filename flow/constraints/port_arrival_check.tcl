@@ -16,9 +16,11 @@ set level [required LEVEL]
 set role [required ROLE]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
-# Planned mean clk arrival at the port registers, from the level's clk pin
+# Stated mean clk arrival at the port registers, from the level's clk pin.
+# The top's figures are the routed top's measured means (run top-eco-slew),
+# which replaced the plan's 480, 360 and 295 ps (doc/budgets.rst).
 set planned {
-    mub_top {slow 480 typical 360 fast 295}
+    mub_top {slow 472 typical 369 fast 312}
     mub_part {slow 230 typical 175 fast 124}
 }
 set stated [dict get $planned $level $role]
