@@ -313,3 +313,7 @@ What was not done
   figure put four over.
 * The drop of the fourth round (1.34%) and the fifth were read from sign-off
   only; the moved buffers' new positions were not checked by a picture.
+
+Continued in ``runs/top-eco-slew.rst``: a sixth round repaired hold on the
+platform's own wire estimate and buffered the net that routed round bank 3,
+and the top reached SIGNOFF PASS.
