@@ -22,3 +22,4 @@ make-signoff-clean,gds,-0.098,-1.036,-0.000,0,0,94249
 top-eco-clock-round4,gds,0.000,0.000,-0.021,,0,94504
 top-eco-clock,gds,0.001,0.000,-0.007,,0,94513
 top-eco-slew,gds,0.001,0.000,0.005,,0,94515
+top-eco-chain-trial,eco-clock-round,-0.119,,-0.040,,,

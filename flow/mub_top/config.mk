@@ -108,6 +108,8 @@ export MUB_ECO_CLOCK_SLEW = 60
 export MUB_ECO_SINK_BUFFER = BUFx12f_ASAP7_75t_R
 # Leaf buffers of registers that miss setup may become these flavours.
 export MUB_ECO_SKEW_CELLS = BUFx24_ASAP7_75t_R
+# Setup misses beyond the margin that a leaf swap may take on, in ps
+export MUB_ECO_SKEW_REACH = 15
 # Leaf buffers of port registers late against the mean may become these.
 export MUB_ECO_FAST_CELLS = BUFx24_ASAP7_75t_SL
 

@@ -53,8 +53,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set latest [expr {max($latest, [late_arrival $pin])}]
 }
 # Path ends do not outlive a swap, so the endpoints are taken first.
+# A swap moves a leaf by 7 to 10 ps, and each try times the design again at
+# both windows, about a minute at the top. On the trial chain
+# (top-eco-chain-trial) the step spent over an hour on endpoints that missed
+# by 28 to 189 ps and swapped 17 leaves without mending one, so only
+# endpoints within MUB_ECO_SKEW_REACH of the margin are tried; the rest are
+# left to repair_timing.
 set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-  -slack_max $margin] {get_property $path endpoint}]
+  -slack_max $margin -slack_min [expr {$margin - $::env(MUB_ECO_SKEW_REACH)}]] {get_property $path endpoint}]
 set skewed 0
 foreach endpoint $endpoints {
   # An earlier swap may have mended it already.

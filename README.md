@@ -106,12 +106,15 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- The top's ECO chain in the Makefile (a clock round, three repair rounds
-  and the skew step, `flow/top_backend.mk`) has not run from `5_3_fillcell`.
-  The signed-off database came through six rounds whose scripts changed
-  between them (`runs/top-eco-clock.rst`, `runs/top-eco-slew.rst`), so a
-  rebuild from the committed files gives a database of its own that must be
-  signed off again.
+- The top has not been rebuilt from the committed files. The signed-off
+  database came through six ECO rounds whose scripts changed between them
+  (`runs/top-eco-clock.rst`, `runs/top-eco-slew.rst`). A trial of the chain
+  as it stood (clock round first) on a copy of `5_3_fillcell` was stopped in
+  its first repair round (`runs/top-eco-chain-trial.rst`); the chain now
+  takes the signed-off order (two repair rounds, the clock round, three
+  repair rounds, the skew step) and the skew step a reach of 15 ps, neither
+  run yet. A rebuild gives a database of its own, which must be signed off
+  again; the six rounds take about six hours.
 - Thin margins on the signed-off top: setup +0.75 ps at SS, hold +5.1 ps at
   FF, flat hold +1.4 ps at FF, port registers 42.4 ps against 44.45 ps.
 - The top's equivalence check rests 4 of its 23,225 compare points on 20,000
