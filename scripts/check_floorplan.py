@@ -17,9 +17,14 @@ import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Partition utilization from the requirements, judged on the routed partition
+# Partition utilization from the requirements, judged on the routed partition.
+# Half a point either side is what one row of the core changes it by.
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.005
+
+# The subsystem is about 1.5 times as wide as tall.
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
 
 CHANNEL_MAX_UM = 12.0
 CHAINS = {"mub_part": 2, "mub_top": 9}
@@ -141,7 +146,7 @@ def main():
                 f"(cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
         if routed:
             report.item("utilization", abs(measured - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                        f"{text}, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+                        f"{text}, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%")
         else:
             # Cells only grow after placement, so only an excess can be judged.
             report.item("utilization", measured <= UTILIZATION + UTILIZATION_TOLERANCE,
@@ -182,6 +187,10 @@ def main():
 
     # partitions at the top
     if args.level == "mub_top":
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        report.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                    f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f} wide to tall, "
+                    f"target {ASPECT} +- {ASPECT_TOLERANCE}")
         partitions = {inst.getName(): inst for inst in macros if inst.getMaster().getName() == "mub_part"}
         expected = {"u_part_nw": "R0", "u_part_ne": "R0", "u_part_sw": "MX", "u_part_se": "MX"}
         found = {name: partitions[name].getOrient() if name in partitions else "missing"

@@ -7,7 +7,9 @@ import sys
 import odb
 
 UTILIZATION_TARGET = 54.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
+ASPECT_TARGET = 1.5
+ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 12.0
 PARTITIONS = {"u_part_nw": "R0", "u_part_ne": "R0", "u_part_sw": "MX", "u_part_se": "MX"}
 ROWS = [("north", "u_part_nw", "u_part_ne"), ("south", "u_part_sw", "u_part_se")]
@@ -80,7 +82,7 @@ def main():
     print(f"partition {args.part}")
     print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {core:.0f} um2")
     print(f"  cells {cells:.0f} um2, taps {taps:.0f} um2, macros {macros:.0f} um2")
-    print(f"  utilization {utilization:.1f}%, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+    print(f"  utilization {utilization:.1f}%, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.1f}")
     verdict.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
 
     # partition placements in the top
@@ -118,6 +120,13 @@ def main():
 
     if "u_part_nw" in boxes and "u_part_sw" in boxes:
         print(f"  spine between the rows {boxes['u_part_nw'][1] - boxes['u_part_sw'][3]:.3f} um")
+
+    # outline of the subsystem
+    top_die = box_um(top.getDieArea(), dbu)
+    aspect = (top_die[2] - top_die[0]) / (top_die[3] - top_die[1])
+    print(f"  die {top_die[2] - top_die[0]:.3f} x {top_die[3] - top_die[1]:.3f} um, "
+          f"{aspect:.3f} wide to tall, target {ASPECT_TARGET} +- {ASPECT_TOLERANCE}")
+    verdict.check("aspect", abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE)
 
     if verdict.failed:
         print("failed: " + ", ".join(verdict.failed))

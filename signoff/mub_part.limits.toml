@@ -29,3 +29,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0 }
+
+# Outline at 54% utilization: the routed partition's 9,790 um2 of cells, taps
+# and eight 256x64 SRAMs over an 18,130 um2 core, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 18800

@@ -79,3 +79,9 @@ macro_mw = { fakeram_256x128 = 7.0 }
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 990
+
+# Outline about 1.5 times as wide as tall: four partitions at 54%, channels
+# of 12 um at most and the spine between the rows
+[[goal]]
+figure = "die_area_um2"
+max = 140000

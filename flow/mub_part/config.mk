@@ -34,8 +34,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
+# The routed cells and taps of part-eco-slew (4,162 um2) over its synthesized
+# cells with their scan twins (3,726 um2). The width makes the top about 1.5
+# times as wide as tall (doc/plan.rst).
 export MUB_UTILIZATION = 0.54
-export MUB_DIE_WIDTH = 208
+export MUB_ROUTED_FACTOR = 1.117
+export MUB_DIE_WIDTH = 223
 export MUB_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(MUB_SCRIPTS)/outline_part.tcl
 export FOOTPRINT_TCL = $(MUB_SCRIPTS)/pins_part.tcl

@@ -23,16 +23,17 @@ foreach inst [$block getInsts] {
 }
 
 # The utilization target counts the routed partition. Scan comes next in
-# this stage; we allow 15% on top of that for the tree, repair and hold
-# buffers, and 2% for taps.
-set routed_area [expr {($cell_area + $scan_area) * 1.15 * 1.02}]
+# this stage, and the tree, repair, hold buffers and taps after it; the
+# routed cells and taps come to MUB_ROUTED_FACTOR times the synthesized
+# cells with their scan twins.
+set routed_area [expr {($cell_area + $scan_area) * $::env(MUB_ROUTED_FACTOR)}]
 
 set margin $::env(MUB_CORE_MARGIN)
 set die_width $::env(MUB_DIE_WIDTH)
 set core_width [expr {$die_width - 2 * $margin}]
 set row_height 0.27
 set core_height [expr {($routed_area + $macro_area) / ($::env(MUB_UTILIZATION) * $core_width)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 # The SRAM row needs 42 um plus its keep-out, and the logic band at least 20 um.
 set core_height [expr {max($core_height, 64.8)}]
