@@ -6,6 +6,7 @@
 #   make place       both levels through placement
 #   make signoff     both levels to GDS from a clean checkout, sign-off of
 #                    both, scan shift, the own checks and the hand-off views
+#   make handoff     hand-off folder from the final databases and sign-off runs
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -17,9 +18,10 @@ TOP_RESULTS := build/flow/mub_top/results/asap7/mub_top/base
 .DEFAULT_GOAL := test
 
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: test ci lock pytest bench place-part synth-top early check-floorplan \
-        model sim place signoff
+        model sim place signoff handoff
 
 test: ci
 
@@ -73,4 +75,5 @@ signoff:
 	python3 scripts/scan_shift.py mub_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -C flow views || status=1; \
+	$(MAKE) -k handoff || status=1; \
 	exit $$status

@@ -32,6 +32,10 @@ check-scan-in              ``scan_in_fanout.py``        sinks of the scan_in por
 check-port-arrival         ``port_arrival.sh``,         port slack with the neighbours        no negative slack
                            ``port_arrival_check.tcl``   clocked at the stated arrival +-
                                                         tolerance, each level at SS, TT, FF
+handoff                    ``handoff.py``,              hand-off folder: views, flat timing   complete inputs
+                           ``flat_report.tcl``,         by path group and at the partition    and reports (see
+                           ``clock_groups.tcl``,        boundary, clock groups, manifest      `Hand-off`_)
+                           ``gds_assembly.py``
 =========================  ===========================  ====================================  ==================
 
 The inputs are make variables. Their defaults are the flow's final databases
@@ -66,6 +70,15 @@ Liberty with the SS SPEF, and the fast corner the FF Liberty with the FF SPEF.
 The SRAM views are typical only and stand in both corners. Four sessions
 cover func and shift at both corners, in under a minute each on the
 development inputs below.
+
+The kit's clock gate (ICGx1) times its falling arc to ``GCLK`` only under a
+condition on ``ENA`` and ``SE``. With ``SE`` held at 1 by case analysis, as
+in shift, OpenSTA then passes no rising edge through the gate, and the
+registers behind it lose their clock without a warning. We therefore read the
+SEQ views from a run-time copy without that condition, as signoff does. Before
+this, the shift sessions left the 576 data registers of both bus stages
+untimed; on the databases of runs part-eco-slew and top-eco-slew the worst
+shift hold at SS moved from 24.2 ps to 7.7 ps once they were timed.
 
 Each session prints worst slack, total negative slack and failing endpoints
 for setup and hold, the three worst paths of each path group, and the worst
@@ -122,7 +135,15 @@ from the named set.
 
 The skew is the spread of latency over every ``clk`` sink of both levels,
 bus stages and SRAM clock pins included. ``pclk`` is asynchronous to ``clk``,
-so its flops are held to the insertion bar only.
+so its flops are held to the insertion bar only. Each group's row also gives
+its own spread (``skew ps``).
+
+Two more rows, ``clk port registers`` and ``pclk port registers``, list the
+first registers behind every input and ahead of every output of the top,
+however many hold buffers lie between. Their sinks also belong to the groups
+above, so they count once in the skew. The unread inputs and constant outputs
+that the top's sign-off configuration allows have no such register, and the
+script notes how many ports that leaves out.
 
 Floorplan figures
 ~~~~~~~~~~~~~~~~~
@@ -292,3 +313,213 @@ Limitations
   left to the testbench.
 - Hold buffers inserted under a name of one's own, other than HB delay
   cells, are not counted.
+
+Hand-off
+--------
+
+``make handoff`` writes the folder that chip integration receives,
+``build/handoff`` unless ``HANDOFF_DIR`` names another, and ``make signoff``
+runs it after the views. Its rules are in ``scripts/handoff.mk``. It copies
+each level's final database and abstract views from the flow's results folder
+and the netlist, SPEF and constraints from that level's sign-off run, then
+writes the flat timing report, the clock report, a summary of both and a
+manifest. Nothing in the folder is committed, and every run empties it first.
+
+==================================  ===============================================================
+file                                source
+==================================  ===============================================================
+``LEVEL/LEVEL.odb``, ``LEVEL.gds``  ``6_final.odb`` and ``6_final.gds`` of the flow
+``LEVEL/LEVEL.lef``                 the flow's abstract of ``6_final.odb``
+``LEVEL/LEVEL_SS.lib`` (TT, FF)     the flow's Liberty view of each corner, written in a session
+                                    with that corner alone
+``LEVEL/LEVEL.v``                   ``layout/final.v`` of the sign-off run
+``LEVEL/LEVEL_SS.spef`` (TT, FF)    ``parasitics/SS.spef`` (TT, FF) of the sign-off run
+``LEVEL/LEVEL_MODE_CORNER.sdc``     ``timing/MODE/CORNER/effective.sdc`` of the sign-off run, the
+                                    constraints as the run applied them: the port budgets refer
+                                    to the register nearest the level's mean clock arrival and
+                                    carry that corner's neighbour tolerance
+``LEVEL/constraints/``              the SDC of each mode in ``signoff/LEVEL.toml`` and the files
+                                    that it sources, as the flow and signoff read them
+``budgets.rst``                     the port budgets document
+``timing/``                         flat timing report, one file per mode and corner, and the
+                                    full worst path of each group
+``clocks/``                         clock report at SS and FF
+``summary.rpt``                     both reports in short
+``manifest.csv``                    every file with its size, SHA-1, source, run folder and commit
+==================================  ===============================================================
+
+=============================  =========================================  ===============================
+variable                       default                                    meaning
+=============================  =========================================  ===============================
+``HANDOFF_DIR``                ``build/handoff``                          the hand-off folder
+``HANDOFF_FLOW``               ``build/flow``                             the flow's build folder
+``HANDOFF_PART_RUN``           ``CHECK_PART_RUN``                         sign-off run of ``mub_part``
+``HANDOFF_TOP_RUN``            ``CHECK_TOP_RUN``                          sign-off run of ``mub_top``
+``HANDOFF_PART_COMMIT``,       empty: the checkout's commit               commit that built each
+``HANDOFF_TOP_COMMIT``                                                    level's database
+``HANDOFF_MODES``              func shift                                 modes of the flat report
+``HANDOFF_CORNERS``            SS TT FF                                   corners of the flat report
+``HANDOFF_BOUNDARY_CORNERS``   SS FF                                      corners of the boundary summary
+``HANDOFF_CLOCK_CORNERS``      SS FF                                      corners of the clock report
+``HANDOFF_THREADS``            ``CHECKS_THREADS``                         sta threads a session
+``HANDOFF_GDS_EMPTY``          ``fakeram_*``                              cells allowed without layout
+=============================  =========================================  ===============================
+
+The sessions are separate make targets, so ``make -j2 handoff
+HANDOFF_THREADS=2`` runs two at a time.
+
+What stops the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The target fails, and says why, when:
+
+- any input is missing (all are listed before anything is copied),
+- a sign-off run's ``report.json`` does not list, with the same SHA-256, the
+  database, GDS and views that are handed over (for the top, the partition's
+  LEF, Liberty and GDS too) or the SDC files copied from the checkout,
+- the log of a Liberty view shows that its session read another corner as
+  well, or a view is older than ``6_final.odb``,
+- the top's GDS holds a partition cell that differs from the partition's own
+  GDS, or a cell is empty other than those of ``HANDOFF_GDS_EMPTY``,
+- a report is incomplete (a session crashed, a section or a path group is
+  missing, a driver lacks parasitics or a register lacks a clock), or
+- the folder holds a file that no step wrote.
+
+Other sources of the checkout that differ from what a sign-off run read,
+such as the testbench, are named in the manifest's header. Negative slack
+and missed clock bars do not stop the hand-off, because the hand-off also
+serves a database that is not signed off. ``summary.rpt`` marks them MISS,
+and ``check-flat``, ``check-clocks`` and signoff judge them.
+
+The build records no commit. A level's files carry ``HANDOFF_PART_COMMIT``
+or ``HANDOFF_TOP_COMMIT``, and the checkout's commit (with ``-dirty`` when
+tracked files differ from it) when that is empty, which is right inside
+``make signoff`` from a clean checkout. For an older build the commits must
+be given. Files copied from the checkout and the reports carry the
+checkout's commit.
+
+Flat timing report
+~~~~~~~~~~~~~~~~~~
+
+``flat_report.tcl`` loads the flat design through ``flat_design.tcl``, as
+``check-flat`` does, for func and shift at SS, TT and FF. Each sign-off run
+extracts ``parasitics/TT.spef`` besides SS and FF, so TT is timed with TT
+Liberty and that SPEF. The kit has one set of extraction rules, so the three
+SPEF files of a level are one extraction and the manifest says so when their
+SHA-1 agree. A run without ``TT.spef`` fails the TT sessions and the views.
+
+Registers, SRAM macros and clock gates are put in path groups by where they
+stand.
+
+=========================  ==================================================================
+group                      paths
+=========================  ==================================================================
+``part_nw`` (ne, sw, se)   between registers of one partition placement
+``part_to_spine``          from a partition register to a top register
+``spine_to_part``          from a top register to a partition register
+``spine``                  between top registers, ``clk`` and ``pclk``
+``ports``                  from a top input or to a top output
+``clk`` and others         what the tool leaves in its own groups, such as the clock gating
+                           checks at the bus stages' clock gates; a path between two
+                           partitions would land here too
+=========================  ==================================================================
+
+For setup and hold the report gives each group's worst slack, total negative
+slack, failing endpoints and its three worst paths, and
+``timing/flat_MODE_CORNER.setup.paths.rpt`` (and ``hold``) holds the worst
+path of each group in full.
+
+The boundary section gives, for each placement, the worst setup and hold
+path into and out of the partition through a port other than ``clk`` and
+``scan_*``. The scan ports run straight to the top's ports and are in the
+``ports`` group. Each row holds the flat slack and the delay that the
+outside of the port took, in the terms of the partition's budget:
+
+- the reference is the mean clock arrival at that placement's sinks,
+- for an input, the outside delay is the arrival at the first pin inside the
+  partition minus the reference,
+- for an output, it is period + reference - setup uncertainty - (arrival at
+  the last pin inside + slack) for setup, and reference + hold uncertainty -
+  (arrival - slack) for hold, which is the output delay that would give the
+  partition's own check the flat slack.
+
+The budget, period and uncertainty come from ``mub_part.sdc`` itself, which
+the script evaluates with constraint commands that only record their
+arguments. The margin is the budget's latest time minus the outside delay for
+setup, and the outside delay minus its earliest time for hold. It leaves out
+the neighbour tolerance that the SDC adds (30, 25 and 20 ps at SS, TT and
+FF), so a margin down to minus the tolerance still met the partition's own
+sign-off.
+
+Stage times
+~~~~~~~~~~~
+
+``scripts/stage_times.py LEVEL --run NAME`` reads the ORFS logs of a level
+(``build/flow/LEVEL/logs/asap7/LEVEL/base/[0-9]_*.log``) and gives one row per
+step with the wall and CPU minutes of its last ``Elapsed time:`` line and the
+thread count (``NUM_CORES`` of ``flow/Makefile``). A log without such a line
+fails the script. The rows belong in a table of their own,
+``runs/stage_times.csv``, because ``runs/runs.csv`` holds one row per run;
+``--append runs/stage_times.csv`` writes its header
+(``run,level,step,wall_min,cpu_min,threads``) when the file is new.
+
+ORFS's ``run`` target, which carries the ECO steps (``5_4_*``), the placement
+report and the views, does not time its command, so those logs have no such
+line, and the script fails on the top's logs of the old build unless
+``--pattern`` leaves them out.
+
+Bad inputs of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step was seen to fail once on the databases of runs part-eco-slew and
+top-eco-slew with one input spoiled. These cases are not yet part of
+``make check-own-cases``.
+
+=========================================================  ===================  =================================
+bad input                                                  step                 reported
+=========================================================  ===================  =================================
+``mub_top_typical.lib`` left out of the flow folder        views                missing inputs
+``4_cts.odb`` in place of the partition's ``6_final.odb``  views                the run did not judge the file
+an abstract log that also read the slow corner             views                read the corners fast and slow
+a partition GDS with one shape less                        ``gds_assembly.py``  cells differ
+no ``TT.spef`` in the partition's run                      flat report, TT      missing TT.spef
+no partition SPEF                                          flat report          loaded drivers without parasitics
+a flat report without its boundary section                 summary              no section 'partition boundary:'
+a clock report cut short by an error                       summary              the error line
+a file that no step wrote                                  manifest             no known source
+logs without ``Elapsed time:``                             ``stage_times.py``   each such log
+=========================================================  ===================  =================================
+
+A top GDS that holds ``mub_part`` as an empty cell was merged with the
+partition's GDS into ``mub_top_assembled.gds``, which the same check then
+found to contain the partition.
+
+First run
+~~~~~~~~~
+
+The first hand-off was made from the databases and sign-off runs of
+part-eco-slew and top-eco-slew, with their commits given, and took 14
+minutes with ``make -j2 handoff HANDOFF_THREADS=2``. Every report was
+complete. The top's ``6_final.gds`` already held the partition, every SPEF
+triple was one extraction, and the flat and clock figures equalled those of
+``check-flat`` and ``check-clocks`` on the same inputs. The boundary section
+shows that the corridor registers are not all clocked within the tolerance of
+their partition's arrival: at SS the outside of ``u_part_ne``'s
+``mem_rdata[111]`` took 444.9 ps of its 400 ps, and at FF several inputs
+changed up to 23 ps before the partition's mean clock edge, where the budget
+allows 20 ps after it. The flat slack of those paths stays positive (114.4 ps
+and 1.4 ps), because the partition's own side uses less than its share.
+
+Limitations of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ORFS merges the partition's GDS by adding its copy of every cell that both
+  GDS files hold (standard cells and vias) to the top's own. Those cells then
+  carry every shape twice, which leaves the geometry as it is.
+- The boundary figures count the partition's wire from its pin to its first
+  cell as outside delay, and the reference is the mean arrival, where the
+  partition's SDC refers to the register nearest the mean.
+- A view is held to be written from the final database when it is not older
+  than it, by file time.
+- The stage times come from whatever logs the build folder holds. A session
+  run by hand after the build overwrites its step's log.

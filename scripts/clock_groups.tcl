@@ -89,26 +89,33 @@ if {[catch {
         "u_part_sw flops" "u_part_sw SRAMs" "u_part_se flops" "u_part_se SRAMs"
         "bank SRAMs" "corridor registers" "bus stage 1" "bus stage 2" "other spine flops" "pclk flops"
     }
-    puts [format "%-20s %6s %8s %8s %8s" group sinks "min ps" "max ps" "mean ps"]
+    proc group_row {group sinks} {
+        set sinks [lsort -real -index 0 $sinks]
+        set low [lindex $sinks 0 0]
+        set high [lindex $sinks end 0]
+        set sum 0.0
+        foreach sink $sinks {
+            set sum [expr {$sum + [lindex $sink 0]}]
+        }
+        puts [format "%-22s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $sinks] $low $high \
+            [expr {$sum / [llength $sinks]}] [expr {$high - $low}]]
+    }
+
+    puts [format "%-22s %6s %8s %8s %8s %8s" group sinks "min ps" "max ps" "mean ps" "skew ps"]
     set failed {}
     set early {}
     set late {}
     set pclk_late {}
     foreach group $order {
         if {![dict exists $groups $group]} {
-            puts [format "%-20s %6d" $group 0]
+            puts [format "%-22s %6d" $group 0]
             lappend failed "no sinks in $group"
             continue
         }
         set sinks [lsort -real -index 0 [dict get $groups $group]]
         set low [lindex $sinks 0]
         set high [lindex $sinks end]
-        set sum 0.0
-        foreach sink $sinks {
-            set sum [expr {$sum + [lindex $sink 0]}]
-        }
-        puts [format "%-20s %6d %8.1f %8.1f %8.1f" $group [llength $sinks] [lindex $low 0] [lindex $high 0] \
-            [expr {$sum / [llength $sinks]}]]
+        group_row $group $sinks
         if {$group eq "pclk flops"} {
             set pclk_late $high
             continue
@@ -119,6 +126,57 @@ if {[catch {
         if {$late eq "" || [lindex $high 0] > [lindex $late 0]} {
             set late $high
         }
+    }
+
+    # Port registers
+    # The first registers behind and ahead of the top's own ports, however
+    # many hold buffers lie between. They belong to the groups above as
+    # well, so they are listed apart and count once in the skew. Unread
+    # inputs and constant outputs have none.
+    set latency [dict create]
+    dict for {group sinks} $groups {
+        foreach sink $sinks {
+            dict set latency [lindex $sink 1] [list [lindex $sink 0] [expr {$group eq "pclk flops" ? "pclk" : "clk"}]]
+        }
+    }
+    set port_sinks [dict create]
+    set portless {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in {clk pclk rst_n presetn} || [string match scan_* $name]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set far [get_fanout -from $port -flat -endpoints_only]
+        } else {
+            set far [get_fanin -to $port -flat -startpoints_only]
+        }
+        set found 0
+        foreach other $far {
+            if {[$other is_top_level_port]} {
+                continue
+            }
+            set register [get_full_name [$other instance]]
+            if {[dict exists $latency $register]} {
+                lassign [dict get $latency $register] time clock
+                dict set port_sinks $clock $register [list $time $register]
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend portless $name
+        }
+    }
+    foreach clock {clk pclk} {
+        if {![dict exists $port_sinks $clock]} {
+            puts [format "%-22s %6d" "$clock port registers" 0]
+            lappend failed "no port registers on $clock"
+            continue
+        }
+        group_row "$clock port registers" [dict values [dict get $port_sinks $clock]]
+    }
+    if {[llength $portless]} {
+        puts "  note: ports without a register: [llength $portless], first [lrange [lsort $portless] 0 3]"
     }
 
     # Corridor cross-check

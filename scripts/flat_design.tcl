@@ -14,8 +14,8 @@ set flat_root [file normalize [file join [file dirname [info script]] ..]]
 set flat_corner [flat_setting FLAT_CORNER slow]
 set flat_mode [flat_setting FLAT_MODE func]
 set flat_instances {u_part_nw u_part_ne u_part_sw u_part_se}
-if {$flat_corner ni {slow fast}} {
-    error "FLAT_CORNER is '$flat_corner'; the corners are slow and fast"
+if {$flat_corner ni {slow typical fast}} {
+    error "FLAT_CORNER is '$flat_corner'; the corners are slow, typical and fast"
 }
 
 # netlists and parasitics
@@ -32,9 +32,9 @@ foreach path [list $top_netlist $part_netlist $top_spef $part_spef] {
 }
 
 # Liberty
-# The SRAM views are typical only and stand in both corners, with the
+# The SRAM views are typical only and stand in every corner, with the
 # SDC's wider derate on them.
-set library_corner [dict get {slow SS fast FF} $flat_corner]
+set library_corner [dict get {slow SS typical TT fast FF} $flat_corner]
 set library_dir [file join [flat_setting FLOW_HOME /opt/orfs/flow] platforms/asap7/lib/NLDM]
 # The kit's Liberty has timing groups on output pins (1212), and clk and
 # pclk share no period (1010), which their bounded crossings allow for.
@@ -42,11 +42,32 @@ suppress_msg 1212 1010
 
 # The platform's releases of each group, since the folder holds a later
 # SIMPLE view at FF as well.
+# The clock gate's falling arc to GCLK is conditioned on ENA and SE. Where
+# case analysis holds SE at 1 (shift), the timer then passes no rising
+# edge and the registers behind the gate go untimed, so the SEQ views are
+# read from a copy without that condition.
+set liberty_copy [file join [flat_setting TMPDIR /tmp] flat_liberty_[pid]]
+file mkdir $liberty_copy
 foreach flavour {LVT RVT SLVT} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-        read_liberty $library_dir/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_$release
+        set library $library_dir/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_$release
+        if {$group eq "SEQ"} {
+            set channel [open $library]
+            set text [read $channel]
+            close $channel
+            set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+            if {[regsub -all $pattern $text {\1} text] == 0} {
+                error "no conditioned clock gate arc in $library"
+            }
+            set library [file join $liberty_copy [file tail $library]]
+            set channel [open $library w]
+            puts -nonewline $channel $text
+            close $channel
+        }
+        read_liberty $library
     }
 }
+file delete -force $liberty_copy
 read_liberty $library_dir/fakeram_256x64.lib
 read_liberty $library_dir/fakeram_256x128.lib
 
@@ -74,6 +95,28 @@ proc flat_read_parasitics {} {
             read_spef -path $instance $part_spef
         }
     }
+}
+
+# Loaded drivers without parasitics, and those with only part of them. Drivers
+# with no load (unread inputs, the tree's dummy load cells) have no net to
+# annotate and are left out.
+proc flat_unannotated {} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set section ""
+    set found [dict create unannotated {} partial {}]
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set section unannotated
+        } elseif {[regexp {^Found \d+ partially} $line]} {
+            set section partial
+        } elseif {$section ne "" && [regexp {^\s+(\S+)} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
+                dict lappend found $section $name
+            }
+        }
+    }
+    return $found
 }
 
 # Constraints of the top, with the tree built

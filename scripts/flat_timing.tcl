@@ -9,24 +9,10 @@ if {[catch {
 
     # annotation
     # Every loaded driver must have its wire from a SPEF once both levels
-    # are routed. Drivers with no load (unread inputs, the tree's dummy load
-    # cells) have no net to annotate and are left out.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set section ""
-    set unannotated {}
-    set partial {}
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found \d+ unannotated} $line]} {
-            set section unannotated
-        } elseif {[regexp {^Found \d+ partially} $line]} {
-            set section partial
-        } elseif {$section ne "" && [regexp {^\s+(\S+)} $line -> name]} {
-            set pin [sta::find_pin $name]
-            if {$pin ne "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
-                lappend $section $name
-            }
-        }
-    }
+    # are routed.
+    set annotation [flat_unannotated]
+    set unannotated [dict get $annotation unannotated]
+    set partial [dict get $annotation partial]
     puts "loaded drivers without parasitics [llength $unannotated], partly annotated [llength $partial]"
     foreach name [lrange [concat $unannotated $partial] 0 4] {
         puts "  $name"
