@@ -1181,6 +1181,60 @@ module mub_tb;
 
     run_stalled_flush();
     check_counters();
+    run_idle_probe();
+    check_counters();
+  endtask
+
+  // Time of the last record taken and of the last APB setup phase that pclk sampled
+  real last_take_ns = 0;
+  real setup_sampled_ns = 0;
+
+  always @(posedge clk) begin
+    if (upd_valid && upd_ready)
+      last_take_ns = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_psel && !apb_penable)
+      setup_sampled_ns = $realtime;
+  end
+
+  // One record enters an idle block while STATUS is read, at a different
+  // offset each time. The access is performed at least two clk edges after
+  // pclk samples its setup phase, so when the record was taken before that
+  // sample, STATUS.IDLE must read 0 even while the record is still on its way
+  // to the partition.
+  localparam int IDLE_PROBES = 16;
+
+  task automatic run_idle_probe();
+    logic [31:0] value;
+    logic [17:0] segment;
+    int judged;
+    apb_write(REG_TIMEOUT, 0);
+    judged = 0;
+    for (int probe = 0; probe < IDLE_PROBES; probe++) begin
+      expect_reg(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE before the probe record");
+      segment = 18'h07100 + 18'(probe % 4);
+      fork
+        apb_read(REG_STATUS, value);
+        begin
+          @(negedge clk);
+          cycles(probe % 8);
+          u_drv.push(make_record(segment, 10'(next_random()), next_random(), 1'b1, 1'b0));
+        end
+      join
+      if (last_take_ns < setup_sampled_ns - 0.05) begin
+        judged++;
+        if (value & STATUS_IDLE)
+          fail($sformatf("STATUS.IDLE reads 1 although a record was taken %.3f ns before the read's setup phase was sampled",
+                         setup_sampled_ns - last_take_ns));
+      end
+      flush_and_check(1'b0, 20000);
+    end
+    $display("idle probe: %0d of %0d reads came after their record was taken", judged, IDLE_PROBES);
+    if (judged < IDLE_PROBES / 4)
+      fail("idle probe: too few reads came after their record was taken");
+    apb_write(REG_TIMEOUT, 32'h400);
   endtask
 
   // NW takes every record at full rate until its second batch waits for the
