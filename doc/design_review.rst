@@ -111,3 +111,64 @@ Second review
      - medium
      - A port clock arrival and tolerance at each corner is a condition on neighbours, used as I/O latency and checked at both ends of the tolerance.
      - flow/constraints/port_arrival_check.tcl through make check-port-arrival on both routed levels at SS, TT and FF (runs part-eco-slew and top-eco-slew, the top at its measured arrivals of 472, 369 and 312 ps); a neighbour at 300 ps fails it (port_arrival_300); budgets.rst
+
+Closure review
+--------------
+
+A read of the signed-off top and its flow found the faults below. Rows
+marked open are listed in the README with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The routed partition came to 52.9% utilization against 54%, and the floorplan check accepted 54 +- 2 points.
+     - medium
+     - The core is sized by the routed-to-synthesized growth that a routed partition measured (1.117), and the check holds 54 +- 0.5; it fails on the old partition.
+     - run part-outline (54.0%); check_floorplan.py and floorplan_figures.py on part-eco-slew (FAIL 52.9%)
+   * - C2
+     - The top was 428.0 x 320.2 um, 1.34 times as wide as tall, where the requirements place it in a rectangle about 1.5 times as wide.
+     - medium
+     - Partitions of 223 x 84.24 um make the top 458.0 x 304.6 um (1.504). The floorplan check holds 1.45 to 1.55 and fails on the old top. The spine cuts were counted again on the placed top.
+     - runs part-outline and top-outline; doc/plan.rst, Spine tracks
+   * - C3
+     - The committed ECO chain was not the one that made the signed-off database, and a trial of it stalled.
+     - high
+     - open
+     - runs top-eco-chain-trial, top-outline
+   * - C4
+     - Closure rested on six ECO rounds after detailed routing: setup -110 ps at SS and 347 slew pins on the routed wires, the tree balanced only after routing.
+     - high
+     - The global route's wire capacitance follows sign-off's extraction (M5, M6, M7), slew is repaired at global route with a 16% margin, the bank registers stand beside their bank's pins, and the tree is built on realistic clock wires and balanced on the router's wires before repair.
+     - run top-outline (open: not yet routed)
+   * - C5
+     - Margins were thin: top setup +0.75 ps at SS, hold +5.1 ps at FF, flat hold +1.4 ps, port registers 42.4 of 44.45 ps.
+     - medium
+     - open
+     - README, Open work
+   * - C6
+     - make signoff took longer than a working session.
+     - medium
+     - open; stage wall times are recorded by scripts/stage_times.py
+     - runs/stage_times.csv
+   * - C7
+     - Nine of the top's mutants survived with no record of them.
+     - medium
+     - test=flush now catches the ingress empty mutant; seven are shown unable to change an output; control mutant 94 stays alive, since the interface allows its one-cycle-early flush command.
+     - runs/top-mutants.rst
+   * - C8
+     - The plan budgeted 17,000 and 19,000 cells where synthesis gives 32,308 and 23,432.
+     - low
+     - The plan gives the size unit by unit with the registers that make it up, from a synthesis run (scripts/unit_sizes.py).
+     - doc/plan.rst, Size
+   * - C9
+     - Four of the top's 23,225 compare points rested on random cycles: entry_valid[1:0], parity_error and parity_event of the ingress buffer.
+     - low
+     - Synthesis builds the two 64-bit parity trees of the ingress buffer as fixed XOR2 trees, since ABC regrouped them beyond the proof engine's conflict budget.
+     - open until the top's sign-off run at the new outline

@@ -81,8 +81,8 @@ counts the first digit of the next batch while the sort holds one bank of
 offsets and counts the next digit into another.
 
 The first synthesis of the partition at 64 buckets gave about 20,200 cells
-with 5,200 flops (30 percent more than the 15,200 cells at 32 buckets), close
-to the planned 19,000, so 64 stays. The unit counts are in the run records.
+with 5,200 flops, 30 percent more than the 15,200 cells at 32 buckets, and 64
+stays. The partition's size by unit is given under Size.
 
 Merge time
 ~~~~~~~~~~
@@ -197,6 +197,150 @@ Each partition has two scan chains, which are segments of top-level chains 0
 to 7. The pclk flops form chain 8. A chain changes clock only through a lockup
 latch.
 
+Size
+----
+
+The partition synthesizes to 23,432 cells and the top, without its four
+partitions, to 32,468 cells. These are the planned sizes. They replace the
+first estimates of 19,000 and 17,000 cells, which the first syntheses already
+passed with 22,904 and 30,846 cells (runs ``part-place-3cac393`` and
+``top-place-3cac393``). The figures come from the netlists that the flow's
+synthesis (``make -C flow synth-part synth-top``, with the slang front end,
+ASAP7 at the slow corner, no ABC adder map and the top's hierarchy kept) writes
+for the RTL at commit 30559d5, the top's with its ingress parity trees built
+as fixed XOR2 trees (160 cells more than ABC's, see the closure review, C9).
+``scripts/unit_sizes.py`` generates the tables from them::
+
+    python3 scripts/unit_sizes.py mub_part build/flow/mub_part/results/asap7/mub_part/base/1_2_yosys.v
+    python3 scripts/unit_sizes.py mub_top build/flow/mub_top/results/asap7/mub_top/base/1_2_yosys.v
+
+A cell counts with the registers that it feeds. Logic that feeds only ports or
+SRAM pins counts with the registers that feed it. At the top every module keeps
+its own cells and only the crossbar is split this way among its register
+stages. The partition is synthesized flat, so all of its cells are split this
+way, and the few that feed several units are listed as shared.
+
+Every register bit is one DFFHQNx1, which has only an inverted output. A
+register that drives a port, an SRAM pin or another register with no logic in
+between therefore costs an inverter a bit. The DMA bus stages show it plainly,
+with 578 flops, 578 inverters and two clock gates.
+
+Sign-off counts the synthesized cells without buffers and ties, and allows
+1.5 times the cell figure of its limits (38,000 and 34,000), which is 57,000
+cells for the partition and 51,000 for the top. On these netlists it counted
+21,681 and 28,766 (runs ``part-eco-slew`` and ``top-eco-slew``).
+
+Partition
+~~~~~~~~~
+
+====================  ======  =============  =========  =======  ===========
+unit                  cells   register bits  inverters  buffers  other logic
+====================  ======  =============  =========  =======  ===========
+Fill                  4,761   1,291          19         273      3,178
+Sort                  9,797   1,486          294        779      7,238
+Merge                 6,482   1,543          342        548      4,049
+Buffer select         2,171   844            328        115      884
+Control               133     35             12         6        80
+Reset                 2       1              1          0        0
+Shared between units  86      0              47         29       10
+Total                 23,432  5,200          1,043      1,750    15,439
+====================  ======  =============  =========  =======  ===========
+
+=============  ============================================  =======  ====
+unit           registers                                     shape    bits
+=============  ============================================  =======  ====
+Fill           input queue                                   8 x 64   512
+Fill           input and buffer write registers              2 x 64   128
+Fill           first-digit bucket counters                   64 x 9   576
+Fill           control and status                                     75
+Sort           bucket offsets                                64 x 9   576
+Sort           next-digit bucket counters                    64 x 9   576
+Sort           one-hot digit of the current and next record  2 x 64   128
+Sort           record and write data                         2 x 64   128
+Sort           control and status                                     78
+Merge          in-flight word slots                          6 x 128  768
+Merge          slot words and lane masks                     6 x 12   72
+Merge          record queue and head                         5 x 61   305
+Merge          word read and write data                      2 x 128  256
+Merge          control and status                                     142
+Buffer select  SRAM read data                                8 x 64   512
+Buffer select  SRAM write data and address                   4 x 72   288
+Buffer select  control and status                                     44
+Control        all registers                                          35
+Reset          all registers                                          1
+=============  ============================================  =======  ====
+
+The sort is the largest unit. Its two banks of 64 bucket registers (offsets
+and next-digit counts) each have an incrementer and a load select, and with the
+fill's first-digit counters they hold 1,728 of the partition's 5,200 register
+bits. The RTL declares the counters ten bits wide. Synthesis keeps nine,
+because only the low nine bits of an offset reach the buffer address, and the
+low nine bits of a sum do not depend on the tenth bits of its terms. The
+merge's six in-flight word slots hold another 768 bits.
+
+Top
+~~~
+
+======================================  ======  =============  =========  =======  ===========
+unit                                    cells   register bits  inverters  buffers  other logic
+======================================  ======  =============  =========  =======  ===========
+Ingress                                 2,791   554            557        217      1,463
+DMA bus stages                          1,158   578            578        0        2
+AXI engine                              6,727   1,477          654        528      4,068
+Page cache                              3,646   482            298        366      2,500
+APB port and registers                  2,234   394            270        243      1,327
+Top-level reset and corridor registers  199     89             89         2        19
+Crossbar, corridor stage                556     552            0          0        4
+Crossbar, bank input stage              8,134   1,144          1,660      860      4,470
+Crossbar, bank output stage             1,192   1,104          0          8        80
+Crossbar, return stage                  5,827   645            645        1,322    3,215
+Shared between units                    4       0              1          3        0
+Total                                   32,468  7,019          4,752      3,549    17,148
+======================================  ======  =============  =========  =======  ===========
+
+======================================  ===========================================  =======  =====
+unit                                    registers                                    shape    bits
+======================================  ===========================================  =======  =====
+Ingress                                 port buffer entries                          2 x 64   128
+Ingress                                 corridor hop records                         4 x 64   256
+Ingress                                 steering register                            64       64
+Ingress                                 parity capture                               64       64
+Ingress                                 credit counters                              4 x 4    16
+Ingress                                 control and status                                    26
+DMA bus stages                          two stages of write data                     2 x 288  576
+DMA bus stages                          control and status                                    2
+AXI engine                              write-back word buffer                       6 x 128  768
+AXI engine                              read beat, W data, skid and bank write data  4 x 128  512
+AXI engine                              AR and AW addresses                          2 x 28   56
+AXI engine                              control and status                                    141
+Page cache                              tags                                         8 x 18   144
+Page cache                              owners and LRU ranks                         8 x 8    64
+Page cache                              requested segments                           4 x 18   72
+Page cache                              control and status                                    202
+APB port and registers                  event counters                               5 x 32   160
+APB port and registers                  request and response words                   3 x 32   96
+APB port and registers                  control and status                                    138
+Top-level reset and corridor registers  corridor timeouts                            4 x 16   64
+Top-level reset and corridor registers  control and status                                    25
+Crossbar, corridor stage                write data                                   4 x 128  512
+Crossbar, corridor stage                address, request, write                      4 x 10   40
+Crossbar, bank input stage              write data                                   8 x 128  1,024
+Crossbar, bank input stage              address, request, write, read tag            8 x 15   120
+Crossbar, bank output stage             read data                                    8 x 128  1,024
+Crossbar, bank output stage             read tags at the macro and output            8 x 10   80
+Crossbar, return stage                  read data                                    5 x 128  640
+Crossbar, return stage                  read valid                                   5        5
+======================================  ===========================================  =======  =====
+
+The crossbar is 15,713 cells, about half of the top. A word passes four
+register stages, 4 x 128 bits in the corridors, 8 x 128 at the bank inputs,
+8 x 128 at the bank outputs and 5 x 128 at the returns. In front of each bank
+input register a five-way AND-OR picks the owner's address and write data (136
+bits), and in front of each return register an eight-way AND-OR picks one
+bank's read data. These two stages hold 12,172 cells besides their
+registers. The AXI engine's registers are mostly its 6 x 128 write-back buffer
+and four 128-bit word registers, 1,280 of its 1,477 bits.
+
 Floorplan
 ---------
 
@@ -204,27 +348,23 @@ Partition
 ~~~~~~~~~
 
 Partition utilization counts standard cells with taps plus macros over the
-core, on the routed partition. The plan assumes about 3,100 um2 of cells after
-scan, tree and repair, plus eight 256x64 SRAMs of 16.72 x 42 um (5,618 um2).
-At 54% the core is (3,100 + 5,618) / 0.54 = 16,100 um2, say 208 x 77 um. The
-first synthesis replaces the cell estimate, and the core is then sized from it.
-
-The first synthesis gave 3,188 um2 of cells before scan, tree and repair
-(run ``part-place-3cac393``). The outline script adds 358 um2 for the scan
-flops, 15% for tree and repair and 2% for taps, which gives about 4,160 um2 of
-routed cells. With the SRAMs at 54% over a 205.8 um wide core the partition
-is 208 x 90.18 um, 13 um taller than the first cut, and the logic band is
-about 46 um instead of 35. The current RTL synthesizes to 23,432 cells, which makes the
-partition 208 x 92.07 um (run ``part-route-rtl``). The top was placed with
-the 90.18 um partition and 26 um corridors at 426.06 x 316.44 um, with 10.0
-um channels between the partitions of a row.
+core, on the routed partition. The eight 256x64 SRAMs are 16.72 x 42 um
+(5,618 um2). The outline script takes the synthesized cells with their scan
+twins and multiplies them by the growth that a routed partition showed, 1.117
+(4,162 um2 of routed cells and taps over 3,726 um2 synthesized, run
+``part-eco-slew``). The core is that area plus the SRAMs over 0.54, at a
+width of 223 um, rounded to the nearest row. The current RTL synthesizes to
+3,347 um2 of cells and 379 um2 of scan twins, so the partition is 223.0 x
+84.24 um (18,785.5 um2), and it routed at 54.0% (run ``part-outline``). The
+width is chosen for the top's shape below. With the SRAM row and its
+keep-out at the outer edge, the logic band is about 38 um tall.
 
 The eight SRAMs stand in one row along the outer edge as four facing pairs, one
 buffer a pair, with their pins (M4, on one long edge) facing a pin channel of
 about 10 um inside each pair. Each pair is 16.72 + 10 + 16.72 = 43.4 um wide, so
-the row is 174 um, and the pairs stand back to back. The logic band of about 35
-um lies along the spine edge. Signal pins are on M5 along the spine edge, with
-clk at its middle (x = 104 um). West of clk lie the ingress, page, config,
+the row is 174 um, and the pairs stand back to back. The logic band lies
+along the spine edge. Signal pins are on M5 along the spine edge, with
+clk at its middle (x = 111.5 um). West of clk lie the ingress, page, config,
 status and reset pins, with scan near the west corner; east of clk lie the
 word pins, with each ``mem_wdata`` bit beside its ``mem_rdata`` bit. Macros can only stand in R0, MY, MX or R180, since M4 is
 horizontal. The south partitions are the same abstract mirrored about x (MX).
@@ -232,22 +372,34 @@ horizontal. The south partitions are the same abstract mirrored about x (MX).
 Top
 ~~~
 
-The first cut of the top is about 426 x 278 um. NW and NE sit along the north edge, SW and SE
-along the south edge, with 10 um channels between the two of a row (12 um at
-most). The spine between the rows is about 124 um tall: a north corridor of
-about 20 um for the NW and NE interface registers, a row of 84 um with the
-eight 256x128 banks as four facing pairs and their register channels, and a
-south corridor of about 20 um for SW and SE. Ingress sits at the west end, the
-AXI engine and cache in the middle under the north channel, the APB port and
-its crossing in the middle near the south channel, bus stage 1 in the west
-third and bus stage 2 in the east third. AXI and APB pins sit in the middle of
-their edges, in the channel between the two partitions of the row, and run
-down the channel to the spine. The AXI4 port takes 410 pins on every M7 track
-and every second M3 and M5 track of the north channel, which is why the
-channels are 12 um wide. The global router gives a partition's footprint no
-capacity on any layer, M7 included, although the partitions route only up to
-M6 (run ``top-grt-channel``), so a pin over a partition could only leave
-along the edge.
+The top is 458.03 x 304.56 um (139,497 um2), 1.504 times as wide as tall.
+NW and NE sit along the north edge, SW and SE along the south edge, with
+11.984 um channels between the two of a row (12 um at most). Two partitions
+of 223 um and the channel give the width, and two partitions of 84.24 um and
+the 136.08 um spine the height. The spine holds a north corridor of 26 um for
+the NW and NE interface registers, a row of 84 um with the eight 256x128
+banks, and a south corridor of 26 um for SW and SE.
+
+The banks stand in four pairs centred at 1/8, 3/8, 5/8 and 7/8 of the width.
+The two banks of a pair stand back to back, 4 um apart (their keep-outs),
+and each faces its pins (M4, on one long edge) to the gap beside it. Each
+bank's write data, address and read data registers stand in a 12 um strip
+beside its pins, so that no bank pin net runs round a bank. With the pins
+facing a channel inside each pair, the previous top placed the read data
+registers of every bank in the middle gap, and the read data of banks 2 to
+5 ran round a bank to reach them: 294 two-pin nets at over twice their pin
+distance. The gaps between the pairs are about 77 um wide, and the ends
+about 38 um. Ingress sits at the west end, the AXI engine and cache in the
+middle under the north channel, the APB port and its crossing in the middle
+near the south channel, bus stage 1 in a strip in the middle of the gap
+between the first two pairs and bus stage 2 in the mirrored place. AXI and
+APB pins sit in the middle of their edges, in the channel between the two
+partitions of the row, and run down the channel to the spine. The AXI4 port
+takes 410 pins on every M7 track and every second M3 and M5 track of the
+north channel, which is why the channels are 12 um wide. The global router
+gives a partition's footprint no capacity on any layer, M7 included,
+although the partitions route only up to M6 (run ``top-grt-channel``), so a
+pin over a partition could only leave along the edge.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -287,17 +439,20 @@ south corridor      26 um   M4 + M6              947
 spine               136 um                       3,206
 ==================  ======  ===================  =======
 
-The spine's M6 power straps take 250 of these, which leaves 2,962 tracks at the
-cut, or 2,222 after the router's 0.25 derate, for 2,199 nets. The corridors'
-M2 adds about 1,190 tracks that the router also uses. With the bus stages'
-inverters and buffers held in their strips, so that the bus crosses each cut
-once, the spine's global-route overflow fell from 4,194 edges to 7. The top is
-426.06 x 316.44 um, which makes its aspect ratio 1.35 against the 1.5 of the
-first cut.
+The spine's M6 power straps take 250 of these, which leaves 2,962 tracks at a
+cut over a bank, or 2,222 after the router's 0.25 derate. The corridors' M2
+adds about 1,190 tracks that the router also uses. The bus stages' inverters
+and buffers are held in their strips, so that the bus crosses each cut once.
 
-With the AXI4 pins in the north channel, the global route of the top has no
-overflow at all (run ``top-grt-channel``, 428.06 x 320.22 um with the 92.07 um
-partition and 12 um channels).
+At the present outline we counted again on the placed top, with
+``scripts/spine_cuts.py``: the nets whose pins lie on both sides of a vertical cut,
+every 2 um across the spine. The worst cut over a bank is at x = 280 um,
+across the west bank of the third pair, with 1,934 nets against the 2,222
+tracks (run ``top-outline``). The bank registers beside their pins took the
+bank read data and the bank registers off the cuts over the banks, which
+carried 2,199 nets at the old outline. The worst cut of all, 2,714 nets at
+x = 224 um, lies in the middle gap, where no bank blocks M1 to M4 and about
+4,950 M4 and M6 tracks of the spine are open.
 
 Power
 -----
@@ -371,8 +526,8 @@ Budgets
 =======================  ================  =========================
 item                     plan              bar
 =======================  ================  =========================
-cells                    partition 19,000  38,000
-                         top 17,000        34,000
+cells                    partition 23,432  57,000 without buffers
+                         top 32,468        51,000 without buffers
 sort                     1,746 cycles      under 2,048
 throughput, cache hits   1,000 per 1,000   at least 990
 merge word read          6 cycles          6 at most

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(CURDIR)/..)
-BUILD := $(ROOT)/build/flow
+BUILD ?= $(ROOT)/build/flow
 SCRIPTS := $(CURDIR)/scripts
 NUM_CORES := 8
 
@@ -10,11 +10,15 @@ NUM_CORES := 8
 # DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-PART_RTL ?= $(wildcard $(ROOT)/rtl/*.sv)
+# The partition's own modules, so that a change in the top's RTL leaves the
+# partition as it is
+PART_MODULES := mub_part mub_part_ctrl mub_fill mub_sort mub_merge mub_bufsel mub_sram_256x64
+PART_RTL ?= $(patsubst %,$(ROOT)/rtl/%.sv,$(PART_MODULES))
+ALL_RTL := $(wildcard $(ROOT)/rtl/*.sv)
 PART_SDC ?= $(ROOT)/flow/constraints/mub_part.sdc
 # The top sees the partition only through its abstract, whose Liberty has
 # none of the RTL's parameters.
-TOP_RTL ?= $(filter-out %/mub_part.sv,$(PART_RTL))
+TOP_RTL ?= $(filter-out %/mub_part.sv,$(ALL_RTL))
 TOP_SDC ?= $(ROOT)/flow/constraints/mub_top.sdc
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -29,8 +33,16 @@ PART_VIEWS := $(PART)/mub_part.lef $(PART)/mub_part_slow.lib $(PART)/mub_part_ty
 # ORFS for one level: level, RTL, SDC
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' MUB_PART_VIEWS=$(PART) \
   VERILOG_FILES='$(2)' SDC_FILE=$(3) MUB_SDC=$(3)
+
+# ORFS's run target does not time its session, which the stage wall times
+# read from each log (scripts/stage_times.py), so the flow's own timer is
+# put in front of OpenROAD for those sessions.
+timed_run = OPENROAD_CMD='$$(TIME_CMD) $$(OPENROAD_EXE) -exit $$(OPENROAD_ARGS)'
+
+# Detailed routing of the top runs on more threads than the other stages.
+ROUTE_CORES := 12
 
 # Setting lines of one section of config.mk, comments and blank lines left
 # out; the lines above the first section belong to synthesis. The dollars
@@ -82,9 +94,9 @@ place-part: $(PART)/3_place.odb
 # Top
 # Synthesis reads only the partition's ports, so it follows the LEF. The
 # timing views join the stages from the clock tree on (top_backend.mk).
-TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART)/mub_part.lef $(SCRIPTS)/synth_keep_top.tcl
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) $(PART)/mub_part.lef $(SCRIPTS)/synth_keep_top.tcl $(SCRIPTS)/parity_cells.v
 TOP_FLOORPLAN_IN := $(addprefix $(SCRIPTS)/,outline_top.tcl pins_top.tcl scan_replace.tcl macros_top.tcl pdn_top.tcl pdn_band.tcl)
-TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl $(SCRIPTS)/scan_stitch.tcl $(PART)/scan_chains.txt
+TOP_PLACE_IN := $(SCRIPTS)/guides_top.tcl $(SCRIPTS)/resize_top.tcl $(SCRIPTS)/scan_stitch.tcl $(PART)/scan_chains.txt
 
 $(eval $(call stamp_rule,mub_top,synth,Synthesis,$(TOP_SYNTH_IN)))
 $(eval $(call stamp_rule,mub_top,floorplan,Floorplan,$(TOP_FLOORPLAN_IN)))

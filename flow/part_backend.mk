@@ -22,9 +22,9 @@ $(PART)/5_3_fillcell.odb: $(PART)/5_1_grt.odb
 # Slew ECO on the routed database. It writes 5_route.odb, which finishing
 # reads, and the extraction that it reads runs in a session of its own.
 $(PART)/5_route.odb: $(PART)/5_3_fillcell.odb $(call stamp,mub_part,eco)
-	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run MUB_ECO_STEP=extract \
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) $(timed_run) run MUB_ECO_STEP=extract \
 	  RUN_SCRIPT=$(SCRIPTS)/eco_part.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) run MUB_ECO_STEP=repair \
+	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) $(timed_run) run MUB_ECO_STEP=repair \
 	  RUN_SCRIPT=$(SCRIPTS)/eco_part.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,mub_part,$(PART_RTL),$(PART_SDC)) do-5_route.sdc
 

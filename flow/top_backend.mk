@@ -20,25 +20,23 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,mub_top,route)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_1_grt
 
 $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
-	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_2_route do-5_3_fillcell
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
-# Clock, timing and slew ECO on the routed database, in six rounds, in the
-# order that the signed-off database took (runs top-route-grid,
-# top-eco-clock, top-eco-slew): two repair rounds, a clock round, three
-# more repair rounds. A repair round mends slew, setup and hold on the
-# extraction of the round before, whose new nets that one could only
-# estimate. The clock round balances the tree and repairs nothing, since the
-# timer loses the routed wires of every clock net that it changes; it was
-# made for a database whose slack is near zero, and run first on
-# 5_3_fillcell (run top-eco-chain-trial) it left setup at -118.6 ps and 342
-# slew misses for the repair rounds. Each round repairs in one session and
-# routes in another, and the route session runs again where the router stops
-# on a pin without access point (eco_top.tcl). The first round reads the
-# extraction of a session of its own; the last writes 5_route.odb, which
-# finishing reads. A last session swaps the leaf buffers of registers that
-# still miss setup for a slower flavour (eco_skew_top.tcl). A swap changes no
-# wire, so that session's figures are sign-off's, and its margin is 1 ps.
-top_eco_step = $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) run RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl MUB_ECO_STEP=$(1) \
+# Timing and slew ECO on the routed database, in two rounds. The tree is
+# balanced on the router's wires in the clock tree stage and slew and hold
+# are repaired at global route, so the rounds mend what the extraction of
+# the routed wires shows beyond those estimates. A repair round mends slew,
+# setup and hold on the extraction of the round before, whose new nets that
+# one could only estimate. Each round repairs in one session and routes in
+# another, and the route session runs again where the router stops on a pin
+# without access point (eco_top.tcl). The first round reads the extraction
+# of a session of its own; the last writes 5_route.odb, which finishing
+# reads. A last session swaps the leaf buffers of registers that still miss
+# setup for a slower flavour (eco_skew_top.tcl). A swap changes no wire, so
+# that session's figures are sign-off's, and its margin is 1 ps. The
+# previous top needed six rounds after a tree balanced only after routing
+# (runs top-eco-clock, top-eco-slew, top-eco-chain-trial).
+top_eco_step = $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) $(timed_run) run RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl MUB_ECO_STEP=$(1) \
   MUB_ECO_IN=$(2) MUB_ECO_OUT=$(3) MUB_ECO_DRC_IN=$(4) MUB_ECO_MODE=$(5) RUN_LOG_NAME_STEM=5_4_$(3)_$(1)
 top_eco_round = $(call top_eco_step,repair,$(1),$(2),$(3),$(4)) && \
   { $(call top_eco_step,route,$(1),$(2)) || $(call top_eco_step,route,$(1),$(2)) || \
@@ -47,11 +45,7 @@ top_eco_round = $(call top_eco_step,repair,$(1),$(2),$(3),$(4)) && \
 $(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
 	$(call top_eco_step,extract,5_3_fillcell,5_3_fillcell)
 	$(call top_eco_round,5_3_fillcell,5_4_eco1,,repair)
-	$(call top_eco_round,5_4_eco1,5_4_eco2,$(TOP_REPORTS)/5_4_eco1_drc.rpt,repair)
-	$(call top_eco_round,5_4_eco2,5_4_eco3,$(TOP_REPORTS)/5_4_eco2_drc.rpt,clock)
-	$(call top_eco_round,5_4_eco3,5_4_eco4,$(TOP_REPORTS)/5_4_eco3_drc.rpt,repair)
-	$(call top_eco_round,5_4_eco4,5_4_eco5,$(TOP_REPORTS)/5_4_eco4_drc.rpt,repair)
-	$(call top_eco_round,5_4_eco5,5_route,$(TOP_REPORTS)/5_4_eco5_drc.rpt,repair)
+	$(call top_eco_round,5_4_eco1,5_route,$(TOP_REPORTS)/5_4_eco1_drc.rpt,repair)
 	$(call top_eco_step,skew,5_route,5_route,,skew) MUB_ECO_MARGIN=1
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_route.sdc
 

@@ -2,7 +2,7 @@
 
 MUB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 MUB_SCRIPTS := $(MUB_ROOT)/flow/scripts
-MUB_PART_VIEWS := $(MUB_ROOT)/build/flow/mub_part/results/asap7/mub_part/base
+MUB_PART_VIEWS ?= $(MUB_ROOT)/build/flow/mub_part/results/asap7/mub_part/base
 
 export DESIGN_NAME = mub_top
 export DESIGN_NICKNAME = mub_top
@@ -38,6 +38,7 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(MUB_SCRIPTS)/synth_keep_top.tcl
+export MUB_PARITY_CELLS = $(MUB_SCRIPTS)/parity_cells.v
 
 # Floorplan
 # The AXI4 pins stand in the north channel on M3, M5 and M7, which needs
@@ -50,7 +51,10 @@ export MUB_CHANNEL = 11.98
 # about 2,200 nets. With 20 um corridors it offers 1,910 M4 and M6 tracks
 # after the router's quarter off, and with 26 um 2,220.
 export MUB_CORRIDOR = 26
-export MUB_BANK_CHANNEL = 10
+# The banks of a pair stand back to back with their keep-outs between them,
+# and each bank's registers in a strip of MUB_BANK_STRIP um beside its pins.
+export MUB_BANK_CHANNEL = 4
+export MUB_BANK_STRIP = 12
 
 # Half width of the M7 band over the middle of each partition row that is
 # kept free of straps for the AXI and APB signals
@@ -69,10 +73,13 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(MUB_SCRIPTS)/guides_top.tcl
+# The banks' keep-out (MACRO_ROWS_HALO_X), which the bank strips start beyond
+export MUB_BANK_KEEPOUT = 2
 
 # Nine scan chains, eight of them through the partitions' own two, stitched
 # by location once the guides have moved the units
-export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/resize_top.tcl
+export MUB_SCRIPTS_DIR = $(MUB_SCRIPTS)
 
 # Clock tree
 # The bank SRAMs leave the net before the tree builder and join the register
@@ -80,6 +87,11 @@ export PRE_RESIZE_TCL = $(MUB_SCRIPTS)/scan_stitch.tcl
 # the builder runs early by the insertion delay in their Liberty views. The
 # constraints are read again before repair, since the port budgets follow
 # the tree.
+# The flow's timing summaries at each stage take minutes at this size; the
+# probes and sign-off give the figures instead.
+export SKIP_REPORT_METRICS = 1
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(MUB_SCRIPTS)/cts_top.tcl
 export POST_CTS_TCL = $(MUB_SCRIPTS)/post_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,6 +105,9 @@ export FLOW_HOLD_ROLE = fast
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MUB_SCRIPTS)/routing_layers_top.tcl
+# The clock tree stage routes a trial of the same layers, where the flow's
+# own layer settings are not set.
+export MUB_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # Finishing
 # The ECO on the routed top repairs slew, then setup and hold, with a few ps

@@ -14,8 +14,8 @@
 # The round that balances the tree therefore repairs nothing, and the next
 # round repairs on its extraction.
 
-set clock_master [[ord::get_db] findMaster $::env(MUB_ECO_CLOCK_BUFFER)]
-set clock_buffers {}
+set ::clock_master [[ord::get_db] findMaster $::env(MUB_ECO_CLOCK_BUFFER)]
+set ::clock_buffers {}
 
 proc clock_arrival {pin side} {
   set vertex [lindex [$pin vertices] 0]
@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
     } else {
       continue
     }
-    lappend clock_buffers $inst
+    lappend ::clock_buffers $inst
     utl::info FLW 320 "[$inst getName] moved off the end of [$row getName]."
     incr moved
   }
@@ -183,13 +183,13 @@ dict for {name sinks} $drivers {
   if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
     continue
   }
-  if {$master ne [$clock_master getName] && [llength $sinks] == 1} {
-    $inst swapMaster $clock_master
+  if {$master ne [$::clock_master getName] && [llength $sinks] == 1} {
+    $inst swapMaster $::clock_master
     $input disconnect
     $input connect [[clock_input [$parent getInst]] getNet]
     utl::info FLW 322 [format "%s: sink at %.1f ps, %s swapped for %s and fed ahead of %s" $name $sink_slow \
-      $master [$clock_master getName] [[$parent getInst] getName]]
-    lappend clock_buffers $inst
+      $master [$::clock_master getName] [[$parent getInst] getName]]
+    lappend ::clock_buffers $inst
     lappend fixed $name
     continue
   }

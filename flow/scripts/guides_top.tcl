@@ -11,26 +11,43 @@ set spine_top [expr {$height - $part_height}]
 set middle_x [expr {$width / 2}]
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
 
-# Bus strips start 3 um east of bank pair 0 (and mirrored). The port hops
-# then stay under 90 um, since the ports have only 477 ps of the cycle and
-# the flop drives through QN and an inverter, while the hop between the
-# stages has the whole cycle.
-set bank_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
-set pair [expr {2 * $bank_width + $::env(MUB_BANK_CHANNEL)}]
-set strip_west [expr {$width / 8 + $pair / 2 + 3}]
+# Bus strips stand in the middle of the gap between the first two bank
+# pairs (and mirrored), clear of the bank registers on either side of it.
+set strip_west [expr {$width / 4 - 3}]
 set strip_east [expr {$strip_west + 6}]
 
 # Unit name, box in um, instance name prefixes and exceptions. Ingress sits
 # at the west end beside its pins, while its hop registers stay free to
 # follow their partitions. Bus stage 1 is a strip in the west third and
 # stage 2 one in the east third. Each box holds its cells at 15 to 35%.
-# Bank registers held in their pair's register channel doubled the global
-# route overflow in the bank row, so they are left to the placer.
 set guides [list \
-  ingress [list 2 $middle_y 28 $spine_top] {u_ingress/} {u_ingress/u_hop_} \
+  ingress [list 2 $middle_y 24 $spine_top] {u_ingress/} {u_ingress/u_hop_} \
   bus_stage1 [list $strip_west $spine_bottom $strip_east $spine_top] {u_dma/stage1_ u_dma/u_icg_stage1} {} \
   bus_stage2 [list [expr {$width - $strip_east}] $spine_bottom [expr {$width - $strip_west}] $spine_top] \
     {u_dma/stage2_ u_dma/dma_out_ u_dma/u_icg_stage2} {}]
+
+# Bank registers in a strip beside the bank's pin edge, clear of its
+# keep-out: write data with its partition select, address, and the read
+# data register, whose next stage has the whole cycle to reach the middle.
+set bank_strip $::env(MUB_BANK_STRIP)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+  set box [$inst getBBox]
+  set bank_y0 [expr {double([$box yMin]) / $dbu}]
+  set bank_y1 [expr {double([$box yMax]) / $dbu}]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {double([$box xMin]) / $dbu - $::env(MUB_BANK_KEEPOUT)}]
+    set x0 [expr {$x1 - $bank_strip}]
+  } else {
+    set x0 [expr {double([$box xMax]) / $dbu + $::env(MUB_BANK_KEEPOUT)}]
+    set x1 [expr {$x0 + $bank_strip}]
+  }
+  lappend guides bank$bank [list $x0 $bank_y0 $x1 $bank_y1] \
+    [list "u_xbar/g_bank\[$bank\]." "u_xbar/bank_out_q\[$bank\]"] {}
+}
 
 # The AXI engine, cache and APB port get no box. Their pins in the middle
 # of the north and south edges pull them to the middle of the spine, and a
@@ -189,3 +206,4 @@ foreach {name box prefixes exceptions} $guides {
     [llength $members] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
   puts "Guide $name: [llength $followers] output inverters and buffers follow their flops"
 }
+

@@ -22,10 +22,14 @@ place_macro -macro_name u_part_ne -location [list $east_x $north_y] -orientation
 place_macro -macro_name u_part_sw -location {0 0} -orientation MX
 place_macro -macro_name u_part_se -location [list $east_x 0] -orientation MX
 
-# Eight banks in four facing pairs, pins toward a register channel inside
-# each pair. Pair k is centred at (2k + 1) / 8 of the width, which leaves
-# room at the ends for ingress and the bus stages and a gap in the middle
-# for the AXI engine, cache and APB port.
+# Eight banks in four pairs, back to back, each bank's pins facing the gap
+# beside it, where its registers stand (guides_top.tcl). Pair k is centred
+# at (2k + 1) / 8 of the width, which leaves room at the ends for ingress
+# and the bus ports, gaps between the pairs for the bus stages, and a gap
+# in the middle for the AXI engine, cache, APB port and return stage. With
+# the pins facing a 10 um channel inside each pair, the registers sat in the
+# middle gap and the read data of banks 2 to 5 ran round a bank to reach
+# them, 294 nets at over twice their pin distance on the previous top.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -43,9 +47,9 @@ set y [expr {0.048 * round(($part_height + $::env(MUB_CORRIDOR)) / 0.048)}]
 foreach {west east} $banks index {0 1 2 3} {
   set x [expr {$width * (2 * $index + 1) / 8.0 - $pair / 2}]
   set x [expr {0.054 * round($x / 0.054)}]
-  place_macro -macro_name $west -location [list $x $y] -orientation MY
+  place_macro -macro_name $west -location [list $x $y] -orientation R0
   place_macro -macro_name $east -location [list [expr {$x + $bank_width + $::env(MUB_BANK_CHANNEL)}] $y] \
-    -orientation R0
+    -orientation MY
 }
 
 foreach inst [$block getInsts] {

@@ -169,6 +169,24 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 uplevel #0 {source $::env(MUB_SDC)}
 set_propagated_clock [all_clocks]
+
+# Tree balance on the router's wires
+# The tree builder balances on its own wire estimate. On the router's wires
+# of the first tree at this outline, the spine's sinks spread from 451 to
+# 631 ps at SS, and the late ones lay behind long branches in the east. A
+# trial global route gives those wires here, and eco_clock_top.tcl feeds the
+# late leaves again from a level up and delays early sinks and the
+# partition pins by whole stages, as it does on a routed tree.
+source [file join [file dirname [info script]] routing_layers_top.tcl]
+global_route -allow_congestion
+proc read_parasitics {file} {
+  estimate_parasitics -global_routing
+}
+set spef ""
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] eco_clock_top.tcl]
+read_parasitics $spef
+report_spread after [clock_sinks]
 estimate_parasitics -placement
 
 # Bank SRAM hold
@@ -198,8 +216,11 @@ foreach iterm $misses {
 utl::info FLW 214 "Put [llength $misses] [$delay_cell getName] on bank SRAM inputs."
 estimate_parasitics -placement
 
-# Setup and hold repair
-repair_timing_helper
+# Setup repair
+# Hold is repaired on the router's wires in the next stage. On the placement
+# estimate the tree looks less balanced than it routes, and hold repair here
+# bought buffers for skew that the router's wires do not have.
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose
