@@ -64,16 +64,27 @@ place:
 	$(MAKE) -C flow place-part place-top check-floorplan
 
 # Every step runs even when one before it misses, and the target fails at
-# the end if any did, so one run lists every miss.
+# the end if any did, so one run lists every miss. The partition's sign-off
+# run and scan shift go beside the top's build, on 4 threads against the
+# flow's 8 (12 in the top's detailed routing). Each step's wall time goes to
+# build/stage_times.csv.
+SIGNOFF_RUN ?= make-signoff
+
 signoff:
 	status=0; \
 	$(MAKE) -C flow gds-part abstract-part || status=1; \
-	signoff run signoff/mub_part.toml --out build/signoff/mub_part -j 8 || status=1; \
-	python3 scripts/scan_shift.py mub_part || status=1; \
+	{ signoff run signoff/mub_part.toml --out build/signoff/mub_part -j 4 && \
+	  python3 scripts/scan_shift.py mub_part; } > build/signoff_part.log 2>&1 & part=$$!; \
 	$(MAKE) -C flow gds-top || status=1; \
+	wait $$part || status=1; \
+	cat build/signoff_part.log; \
 	signoff run signoff/mub_top.toml --out build/signoff/mub_top -j 8 || status=1; \
 	python3 scripts/scan_shift.py mub_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -C flow views || status=1; \
 	$(MAKE) -k handoff || status=1; \
+	rm -f build/stage_times.csv; \
+	for level in mub_part mub_top; do \
+	  python3 scripts/stage_times.py $$level --run $(SIGNOFF_RUN) --append build/stage_times.csv || status=1; \
+	done; \
 	exit $$status

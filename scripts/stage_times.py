@@ -11,10 +11,10 @@ ELAPSED = re.compile(r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:
                      r"CPU time: user (\d+(?:\.\d+)?) sys (\d+(?:\.\d+)?)")
 
 
-def flow_threads(makefile):
-    match = re.search(r"^NUM_CORES\s*:?=\s*(\d+)\s*$", makefile.read_text(), re.MULTILINE)
+def flow_threads(makefile, name="NUM_CORES"):
+    match = re.search(rf"^{name}\s*:?=\s*(\d+)\s*$", makefile.read_text(), re.MULTILINE)
     if not match:
-        raise ValueError(f"{makefile} sets no NUM_CORES")
+        raise ValueError(f"{makefile} sets no {name}")
     return int(match.group(1))
 
 
@@ -47,6 +47,7 @@ def main():
     problems = []
     try:
         threads = flow_threads(Path(args.makefile))
+        route_threads = flow_threads(Path(args.makefile), "ROUTE_CORES")
         patterns = args.pattern or ["[0-9]_*.log"]
         paths = sorted({path for pattern in patterns for path in logs.glob(pattern)})
         if not paths:
@@ -57,7 +58,9 @@ def main():
             except ValueError as error:
                 problems.append(str(error))
                 continue
-            rows.append(f"{args.run},{args.level},{log.stem},{wall:.2f},{cpu:.2f},{threads}")
+            # the top's detailed routing runs on its own thread count
+            step_threads = route_threads if args.level == "mub_top" and log.stem == "5_2_route" else threads
+            rows.append(f"{args.run},{args.level},{log.stem},{wall:.2f},{cpu:.2f},{step_threads}")
     except (OSError, ValueError) as error:
         problems.append(str(error))
 

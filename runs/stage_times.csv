@@ -1,0 +1,20 @@
+run,level,step,wall_min,cpu_min,threads
+part-outline,mub_part,1_1_yosys_canonicalize,0.06,0.06,8
+part-outline,mub_part,1_2_yosys,0.83,0.85,8
+part-outline,mub_part,1_synth,0.30,0.29,8
+part-outline,mub_part,2_1_floorplan,0.63,0.68,8
+part-outline,mub_part,2_2_floorplan_macro,0.27,0.27,8
+part-outline,mub_part,2_3_floorplan_tapcell,0.31,0.29,8
+part-outline,mub_part,2_4_floorplan_pdn,0.29,0.28,8
+part-outline,mub_part,3_1_place_gp_skip_io,0.25,0.25,8
+part-outline,mub_part,3_2_place_iop,0.28,0.27,8
+part-outline,mub_part,3_3_place_gp,3.69,9.03,8
+part-outline,mub_part,3_4_place_resized,1.27,1.63,8
+part-outline,mub_part,3_5_place_dp,1.21,1.43,8
+part-outline,mub_part,4_1_cts,1.66,2.84,8
+part-outline,mub_part,5_1_grt,3.75,16.02,8
+part-outline,mub_part,5_2_route,18.97,132.35,8
+part-outline,mub_part,5_3_fillcell,0.28,0.28,8
+part-outline,mub_part,6_1_fill,0.28,0.28,8
+part-outline,mub_part,6_1_merge,0.12,0.12,8
+part-outline,mub_part,6_report,2.56,3.17,8
