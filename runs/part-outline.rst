@@ -63,7 +63,19 @@ failed two::
 The supply feed points in ``signoff/mub_part.toml`` were those of the old
 outline. They were generated again with ``landing_points_part.tcl`` from the
 new top's floorplan (2,736 VDD and 2,752 VSS points), and the pending row of
-the die area was removed, since the goal now passes.
+the die area was removed, since the goal now passes. The drop check alone,
+run again on the same database with the new points (``--only lock,ir,goals
+--out build/signoff/part_ir``), passes at 1.33% (9.3 mV); the goals check
+needs the placement check's figures and reads none in such a run. The drop
+is up from 0.80% at the old outline (run ``part-ir-grid``), within the
+partition's 1.5% share.
+
+The whole sign-off run of the same database with the new points, after the
+bench change of ``runs/top-mutants.rst`` (``signoff run
+signoff/mub_part.toml --out build/signoff/mub_part -j 4 --record``, 23
+minutes), passes::
+
+    SIGNOFF PASS mub_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ==========================  =================  =================
 figure                      part-eco-slew      this run
