@@ -18,3 +18,17 @@ part-outline,mub_part,5_3_fillcell,0.28,0.28,8
 part-outline,mub_part,6_1_fill,0.28,0.28,8
 part-outline,mub_part,6_1_merge,0.12,0.12,8
 part-outline,mub_part,6_report,2.56,3.17,8
+top-outline,mub_top,1_1_yosys_canonicalize,0.08,0.08,8
+top-outline,mub_top,1_2_yosys,0.94,0.93,8
+top-outline,mub_top,1_synth,0.28,0.28,8
+top-outline,mub_top,2_1_floorplan,0.52,0.60,8
+top-outline,mub_top,2_2_floorplan_macro,0.23,0.23,8
+top-outline,mub_top,2_3_floorplan_tapcell,0.26,0.25,8
+top-outline,mub_top,2_4_floorplan_pdn,0.31,0.29,8
+top-outline,mub_top,3_1_place_gp_skip_io,0.24,0.24,8
+top-outline,mub_top,3_2_place_iop,0.26,0.25,8
+top-outline,mub_top,3_3_place_gp,8.16,17.79,8
+top-outline,mub_top,3_4_place_resized,6.00,14.35,8
+top-outline,mub_top,3_5_place_dp,2.12,2.54,8
+top-outline,mub_top,4_1_cts,5.74,7.94,8
+top-outline,mub_top,5_1_grt,68.30,100.38,8

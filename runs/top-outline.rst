@@ -1,0 +1,141 @@
+mub_top at the new outline
+==========================
+
+This run rebuilds the top from synthesis on the partition of
+``part-outline`` (223.0 x 84.24 um), with the closure work of the previous
+top moved from its ECO rounds to the stages where each problem arises. It is
+the first run of the committed chain at this outline, with
+``make -C flow grt-top`` and then ``make -C flow gds-top`` on an empty top
+build folder, 8 threads (12 in detailed routing).
+
+Outline
+-------
+
+Two partitions and the 11.984 um channel give the width, two partitions and
+the 136.08 um spine the height::
+
+    Top outline: partition 223.000 x 84.240 um, spine 136.1 um, die 0 0 458.028 304.560
+
+That is 1.504 times as wide as tall and 139,497 um2, under the 140,000 um2
+of the outline goal.
+
+Bank registers beside their pins
+--------------------------------
+
+On the previous top every bank's pins faced a 10 um channel inside its pair,
+and the placer put the bank read data registers of all eight banks in the
+middle gap (x = 196 to 317 um on a first placement at this outline). The
+read data of banks 2 to 5 then ran round a bank to reach them: 294 two-pin
+nets at over twice their pin distance, and 143 of the 340 slew misses of
+the routed top lay on nets beside or across a bank (wire study on the
+previous top, ``5_3_fillcell`` against sign-off's extraction). The banks of
+a pair now stand back to back, 4 um apart, with each bank's pins facing the
+gap beside it, and each bank's write data, address and read data registers
+are guided into a 12 um strip beside its pins::
+
+    Guide bank0: 24.6 110.3 36.6 194.3 um, 557 cells, 14% of the box
+    Guide bank3: 192.5 110.3 204.5 194.3 um, 433 cells, 11% of the box
+
+The bus stage strips moved to the middle of the gaps between the first two
+and the last two pairs. The worst cut over a bank (x = 280 um, across bank
+4) carries 1,934 nets on the placed top, against 2,199 on the previous one,
+for 2,222 tracks (``scripts/spine_cuts.py``). The worst cut of all is 2,714
+nets at x = 224 um in the middle gap, where no bank blocks the lower layers.
+
+A second global placement with the guided cells held, meant to move the
+unnamed logic after its registers, did not converge (overflow 0.29 after
+1,800 iterations) and was dropped; ``-incremental`` does nothing on a
+placed design (GPL-0156).
+
+Wires as sign-off extracts them
+-------------------------------
+
+A study of the previous top compared the flow's estimates net by net with
+sign-off's SS extraction (43,269 nets at global route). Global route got
+length right (routed over guide length 1.00), but its M7 capacitance was
+0.147 fF/um where routed M7 nets came to 0.18 to 0.20, and M5 was a little
+low. With M5, M6 and M7 at 0.190, 0.180 and 0.196 fF/um, the router's
+wires of that top read setup at SS within 0.1 ps of the extraction, where
+the platform's values were 13 ps optimistic. ``routing_layers_top.tcl`` now
+sets them, and global route repairs slew with a 16% margin, since dense
+buses pick up more coupling than any per-layer value gives. Placement and
+the tree estimate signal nets at 0.190 fF/um. Routed clock wire came to
+72 ohm/um against the 19 ohm/um of M5 that the tree builder used, because
+56% of clock wire lay on M2 and M3 and 58% of its resistance was in vias.
+
+Clock tree
+----------
+
+The first tree at this outline, on the old settings, spread the spine's
+sinks from 451 to 631 ps at SS on the router's wires, with the partition
+pins at 251 (NW, SW) and 301 ps (NE, SE). Variants of the tree on copies of
+the placed database, each timed on a trial global route (SS, spine sinks):
+
+=====================================  ===============  ======
+tree builder settings                  spine sinks      spread
+=====================================  ===============  ======
+M5 wires, clusters of 30 in 50 um      451 to 631 ps    180
+M5 wires, clusters of 12 in 20 um      462 to 689 ps    228
+72 ohm/um, clusters of 30 in 50 um     448 to 632 ps    184
+72 ohm/um, clusters of 20 in 30 um     455 to 719 ps    264
+72 ohm/um, clusters of 12 in 20 um     447 to 591 ps    144
+=====================================  ===============  ======
+
+The last is the tree now. The clock tree stage then routes a trial of the
+whole top and balances the tree on those wires with the procedures of
+``eco_clock_top.tcl`` (late leaves fed from a level up, early sinks and
+partition pins delayed by whole stages)::
+
+    FIGURE eco clock before: spine sinks slow 447.1 to 590.7 ps (143.6), fast 264.6 to 370.8 ps (106.2), ...
+    FIGURE eco clock late drivers fed again 25, 7 new buffers
+    FIGURE eco clock delay buffers 67 on 49 drivers and pins
+    FIGURE eco clock after: spine sinks slow 470.9 to 575.8 ps (104.9), fast 276.0 to 358.8 ps (82.8), partition pins slow/fast u_part_ne 349.2/230.7, u_part_nw 313.5/182.8, u_part_se 349.4/230.9, u_part_sw 313.5/182.8
+
+Hold is no longer repaired in the tree stage, whose placement estimate of
+the tree showed hold misses of up to 158 ps that the router's wires do not
+have; it is repaired at global route.
+
+Global route
+------------
+
+Global routing ended without overflow on any layer (M6 the fullest at
+32.4%) after 68 minutes, most of it in repair::
+
+    [INFO RSZ-0034] Found 751 slew violations.
+    [INFO RSZ-0038] Inserted 1122 buffers in 661 nets.
+    Took 795 seconds: repair_design -verbose -slew_margin 16
+    [INFO RSZ-0094] Found 161 endpoints with setup violations.
+    [INFO RSZ-0046] Found 1850 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3238 hold buffers.
+    Took 2857 seconds: repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+
+A session of its own on the global-routed database, one corner at a time
+and routed again by the same router, read:
+
+==============================  ===================  ===================
+figure                          SS                   FF
+==============================  ===================  ===================
+worst setup                     -61.7 ps             +145.2 ps
+setup misses                    ``scan_out[0]``,     none
+                                ``u_ingress/u_hop_ne``
+hold                            port registers of    -53.6 ps
+                                m_axi_rdata and
+                                upd_data (see below)
+slew over Liberty's limit       125 pins             61 pins
+spine sinks                     453 to 643 ps        268 to 385 ps
+partition pins                  323 to 344 ps        213 to 223 ps
+==============================  ===================  ===================
+
+The worst setup path ends at ``scan_out[0]``: the last flop of that chain
+stands in the AXI engine under the north channel, and the port is on the
+south edge. In the slow-only session the input registers of
+``m_axi_rdata`` and ``upd_data`` read hold misses of up to 64 ps at SS; that
+session takes the SS neighbour window for the minimum input delays, where
+the flow's own sessions take the FF window. 197 spine sinks lie above 560 ps
+at SS, the latest (643 ps) behind leaf buffers in the strips of banks 2 and
+3, whose branches the router took differently from the trial of the tree
+stage.
+
+Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
+synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
+route 68:18.
