@@ -6,6 +6,30 @@ Skathi-MUB is delivered as one hard block, ``mub_top``, with the four
 ports, its abstract and its timing views. This page lists what the chip around
 the block must provide.
 
+Outline and pins
+----------------
+
+The block is 458.03 x 304.56 um. NW and NE partitions (223.0 x 84.24 um
+each) lie along the north edge and SW and SE along the south edge, with an
+11.98 um channel between the two of a row, and the spine of 136.08 um runs
+between the rows. The pins are grouped by interface:
+
+==========  ==========  ==================================================
+edge        layers      pins
+==========  ==========  ==================================================
+west        M4          ``clk`` at the middle of the spine, ``upd_*`` and
+                        ``rst_n`` above it, ``dma_in_*`` below it
+east        M4          ``dma_out_*``, along the spine
+north       M3, M5, M7  ``m_axi_*``, in the north channel
+south       M7          ``apb_*``, ``pclk``, ``presetn`` and ``scan_*``,
+                        at the middle of the edge
+==========  ==========  ==================================================
+
+The partitions route on M1 to M6 and the top on M2 to M7; M8 and M9 carry
+power only. A partition draws about 73 mW in the sign-off workload of run
+``part-outline`` (about 105 mA at 0.7 V), through its M6 straps, and its own
+static IR drop is 1.33% when fed at the top's M7 landing points.
+
 Hand-off views
 --------------
 
@@ -51,6 +75,11 @@ SS      472 ps                      30 ps
 TT      369 ps                      25 ps
 FF      312 ps                      20 ps
 ======  ==========================  =========
+
+These arrivals were measured on the top signed off at the previous outline
+(run ``top-eco-slew``). The top at the present outline has not been signed
+off, and its arrivals must be measured again on its routed database before
+they are given to chip integration.
 
 The derivation and the check that holds the layout to these figures are in
 ``budgets.rst``. A neighbour clocked 180 ps early races hold on the 289 bits

@@ -136,6 +136,18 @@ at SS, the latest (643 ps) behind leaf buffers in the strips of banks 2 and
 3, whose branches the router took differently from the trial of the tree
 stage.
 
+The late sinks share a cause. The tree builder's level-6 buffer
+``clkbuf_6_5_0_clk_regs`` stands at x = 142 um, in the strip of bank 2 west
+of the second pair (x = 153 to 190.5 um), and feeds leaves at x = 194 to
+200 um in the strip of bank 3 on the far side of the pair; one leaf,
+``clkbuf_leaf_32_clk_regs``, has sinks on both sides (x = 148.6 and 194.5
+um). The builder's clusters and sub-regions ignore the banks, so branches
+cross a bank pair, and their routed delay is what the trial route in the
+tree stage can only estimate. The next step is a tree whose sub-trees are
+the regions between the bank pairs (the ends, the three gaps), each built
+on its own net from a root at the region's middle, with a trunk to those
+roots; this has not been built.
+
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
 route 68:18.
