@@ -112,19 +112,19 @@ Global routing ended without overflow on any layer (M6 the fullest at
 A session of its own on the global-routed database, one corner at a time
 and routed again by the same router, read:
 
-==============================  ===================  ===================
-figure                          SS                   FF
-==============================  ===================  ===================
-worst setup                     -61.7 ps             +145.2 ps
-setup misses                    ``scan_out[0]``,     none
+==============================  ========================  ===========
+figure                          SS                        FF
+==============================  ========================  ===========
+worst setup                     -61.7 ps                  +145.2 ps
+setup misses                    ``scan_out[0]`` and       none
                                 ``u_ingress/u_hop_ne``
-hold                            port registers of    -53.6 ps
-                                m_axi_rdata and
-                                upd_data (see below)
-slew over Liberty's limit       125 pins             61 pins
-spine sinks                     453 to 643 ps        268 to 385 ps
-partition pins                  323 to 344 ps        213 to 223 ps
-==============================  ===================  ===================
+hold                            port registers of         -53.6 ps
+                                ``m_axi_rdata`` and
+                                ``upd_data`` (see below)
+slew over Liberty's limit       125 pins                  61 pins
+spine sinks                     453 to 643 ps             268 to 385 ps
+partition pins                  323 to 344 ps             213 to 223 ps
+==============================  ========================  ===========
 
 The worst setup path ends at ``scan_out[0]``: the last flop of that chain
 stands in the AXI engine under the north channel, and the port is on the
