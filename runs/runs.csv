@@ -23,3 +23,6 @@ top-eco-clock-round4,gds,0.000,0.000,-0.021,,0,94504
 top-eco-clock,gds,0.001,0.000,-0.007,,0,94513
 top-eco-slew,gds,0.001,0.000,0.005,,0,94515
 top-eco-chain-trial,eco-clock-round,-0.119,,-0.040,,,
+part-outline,gds,0.118,0.000,0.006,0,0,9707
+top-outline,grt,-0.062,-0.077,-0.054,0,,
+top-outline,route,-0.012,,-0.054,0,0,

@@ -32,3 +32,6 @@ top-outline,mub_top,3_4_place_resized,6.00,14.35,8
 top-outline,mub_top,3_5_place_dp,2.12,2.54,8
 top-outline,mub_top,4_1_cts,5.74,7.94,8
 top-outline,mub_top,5_1_grt,68.30,100.38,8
+top-outline,mub_top,5_2_route,75.37,514.80,12
+top-outline,mub_top,5_3_fillcell,0.34,0.34,8
+top-outline,mub_top,5_4_5_3_fillcell_extract,0.97,0.96,8

@@ -148,6 +148,38 @@ the regions between the bank pairs (the ends, the three gaps), each built
 on its own net from a root at the region's middle, with a trunk to those
 roots; this has not been built.
 
+Detailed routing
+----------------
+
+Detailed routing took 1 h 15 min on 12 threads (683% of one core on
+average, peak 25 GB) and ended with no violation after 16,632 in the first
+pass. On the flow's own extraction of the routed top, the first ECO round
+began at::
+
+    FIGURE eco before: setup -7.1 ps, hold -45.5 ps at the slow corner and -48.3 ps at the fast one, 26 pins over the slew limit
+
+where the previous top began its first round at setup -110.3 ps and 347
+slew pins. A session of its own on that extraction, one corner at a time,
+read setup -11.7 ps at SS, hold -53.8 ps at SS and -51.8 ps at FF, and the
+tree:
+
+===========================  ================  ================
+clock arrival                SS                FF
+===========================  ================  ================
+spine sinks, all             417 to 599 ps     249 to 387 ps
+spine sinks, 5th to 95th %   439 to 505 ps     261 to 312 ps
+partition pins NW, SW        333, 337 ps       207, 210 ps
+partition pins NE, SE        288, 286 ps       184, 182 ps
+===========================  ================  ================
+
+With the partition's 197 ps inside at SS, its flops lie at about 483 to
+534 ps, within the spine's middle. Five sinks lie above 560 ps at SS, the
+three behind ``clkbuf_leaf_32_clk_regs`` and two behind
+``clkbuf_leaf_38_clk_regs``, both leaves across the second bank pair; 404
+sinks lie below 440 ps, most of them in the strip of bank 6. So the tree
+still misses the 100 ps skew across both levels, and five sinks miss the
+595 ps insertion limit at SS by up to 4 ps.
+
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
-route 68:18.
+route 68:18, detailed route 75:22.
