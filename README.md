@@ -10,47 +10,47 @@ pipeline stages of the host DMA engine's 288-bit bus. The library is ASAP7 and
 the main clock is 1.125 GHz (889 ps) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![mub_top floorplan at the current outline](runs/pictures/mub_top_outline.png)
+![mub_top at the current outline, routed, before its ECO rounds](runs/pictures/mub_top_routed.png)
 
 **Status: not signed off.** The floorplan changed to the outline that the
 requirements give: partitions of 223.0 x 84.24 um at 54.0% utilization and
 a top of 458.03 x 304.56 um, 1.504 times as wide as tall. `mub_part` is
 signed off at this outline (SIGNOFF PASS, 28 checks, run part-outline). The
-top has been rebuilt at this outline by the committed flow through global
-routing (run top-outline, no overflow); its detailed routing and ECO rounds
-had not finished at this commit, and it has no sign-off run at this outline,
-so none of the top's targets is shown as met below. The top that was signed
-off before (run top-eco-slew, 428.0 x 320.2 um) is not the committed design.
+top has been rebuilt at this outline by the committed flow and routed with
+no violation (run top-outline); at this commit its two ECO rounds were still
+running, and it has no sign-off run at this outline, so none of the top's
+targets is shown as met below. The top that was signed off before (run
+top-eco-slew, 428.0 x 320.2 um) is not the committed design.
 
 ## Targets and results
 
 Partition figures come from its sign-off run on run part-outline (commit
-a8e5b29). Top figures come from run top-outline at global route, timed on
-the router's wires one corner at a time; they are estimates for a routed
-top. The SRAM models are typical only, so every figure that rests on them is
-an estimate.
+a8e5b29). Top figures come from run top-outline on the flow's extraction of
+the routed top before its ECO rounds, timed one corner at a time (commit
+8f19eeb); they are not sign-off's. The SRAM models are typical only, so every
+figure that rests on them is an estimate.
 
-| target | bar | partition (part-outline) | top (top-outline, global route) | state |
+| target | bar | partition (part-outline) | top (top-outline, routed, before ECO) | state |
 |---|---|---|---|---|
-| setup at SS with OCV, clk 889 ps | >= 0 | +117.5 ps | -61.7 ps (scan_out[0]) | partition met, top open |
-| hold at SS, TT, FF | >= 0 | +6.5 ps at FF | -53.6 ps at FF | partition met, top open |
+| setup at SS with OCV, clk 889 ps | >= 0 | +117.5 ps | -11.7 ps | partition met, top open |
+| hold at SS, TT, FF | >= 0 | +6.5 ps at FF | -53.8 ps at SS, -51.8 ps at FF | partition met, top open |
 | port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | not judged | open at the top |
 | throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | same bench | met |
 | merge word read | 6 cycles | 6 | | met |
 | sort | under 2,048 cycles | 1,750 | | met |
-| insertion delay across both levels | 595 ps | partition 197 ps | spine sinks up to 643 ps at SS | open |
-| skew across both levels | 100 ps | partition 27.7 ps | spine 453 to 643 ps at SS | open |
+| insertion delay across both levels | 595 ps | partition 197 ps | spine sinks up to 599 ps at SS (5 over 560) | open |
+| skew across both levels | 100 ps | partition 27.7 ps | spine 417 to 599 ps at SS, 5th to 95th percentile 439 to 505 ps; partition flops about 483 to 534 ps | open |
 | port registers near the mean arrival | 44 ps (5%) | 13.6 ps | not judged | open at the top |
-| hold buffers | under 10% of cell area | 4.44% (`make check-cells`) | 3,238 at global route, share not measured | partition met, top open |
+| hold buffers | under 10% of cell area | 4.44% (`make check-cells`) | 3,238 added at global route, share not measured | partition met, top open |
 | partition utilization | 54% | 54.0% (54 +- 0.5 checked) | | met |
 | outline | partition at most 18,800 um2, top at most 140,000 um2, about 1.5 wide to tall | 18,785.5 um2 | 139,497 um2, 1.504 (1.45 to 1.55 checked) | partition met, top not signed off |
 | channels between partitions | 12 um at most | | 11.984 um | met on the placed top |
 | routing layers | partition M1 to M6, top to M7, M8/M9 power | M2 to M6 | M2 to M7 | met |
-| global route of the top | no overflow | | 0 edges | met |
+| global route of the top | no overflow | | 0 edges (top-outline) | met |
 | SLVT | 35% of cells at most | 17.51% (`make check-cells`) | not measured | partition met, top open |
 | static IR drop | 1.5% per level | 1.33% | not measured | partition met |
-| slew, capacitance | Liberty | met | 125 pins over at SS | open at the top |
-| DRC, LVS | clean | 0, pass | not routed | partition met |
+| slew, capacitance | Liberty | met | 26 pins over | open at the top |
+| DRC, LVS | clean | 0, pass | router: 0 violations; no sign-off run | partition met |
 | final netlist against the RTL | proved | proved | parity trees now fixed cells, not yet run | partition met |
 | scan | chains flush | 2 chains | not run | partition met |
 | cells | partition 38,000, top 34,000 | 23,432 synthesized | 32,468 synthesized | met |
@@ -97,25 +97,24 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- The top at the new outline is not routed and not signed off (run
-  top-outline). At global route it reads setup -61.7 ps at SS on
-  `scan_out[0]`, whose chain ends far from its port, 125 slew pins at SS,
-  and spine sinks from 453 to 643 ps at SS, over the 595 ps insertion limit
-  behind leaf buffers in the strips of banks 2 and 3. The tree is balanced
-  on a trial global route in the clock tree stage, but the router took some
-  branches differently in the routing stage itself.
-- The committed chain of two ECO rounds has not run to the end, so it is
-  not known whether it closes the routed top; the previous top needed six.
-- `make signoff` from a clean checkout has not run at this outline; the
-  top's global route alone took 68 minutes, most of it in hold repair
-  (3,238 buffers).
-- Margins of the previous top were thin (setup +0.75 ps, hold +5.1 ps at
-  FF, flat hold +1.4 ps); the new top has no routed figures yet.
+- The top at the new outline is routed but not signed off (run
+  top-outline). Before its ECO rounds, on the flow's extraction, it read
+  setup -7.1 ps and hold -45.5/-48.3 ps at SS/FF with 26 slew pins; its two
+  ECO rounds, the skew step, finishing and the sign-off run had not
+  finished at this commit.
+- The clock tree misses the 100 ps skew across both levels: spine sinks
+  from 417 to 599 ps at SS on the routed extraction, five of them over
+  560 ps behind two leaves whose branches cross the second bank pair, and
+  404 below 440 ps around bank 6. The tree builder's sub-regions ignore the
+  banks; a tree built per region between the bank pairs is the next step
+  (`runs/top-outline.rst`).
+- `make signoff` from a clean checkout has not run at this outline. The
+  top took 68 minutes in global routing (47 of them in hold repair, 3,238
+  buffers) and 75 minutes in detailed routing.
 - The top's mutant check leaves control mutant 94 alive (flush commands one
   cycle early, which the interface allows); seven other survivors are shown
   unable to change an output (`runs/top-mutants.rst`).
-- The top's equivalence (4 of 23,225 compare points on random cycles at
-  top-eco-slew) should be proved with the fixed parity trees; this has not
-  run.
-- The hand-off (`make handoff`), the budgets per placement, the clock report
-  and the release 1.0 wait for a signed-off top.
+- The top's equivalence with the fixed parity trees has not run.
+- The hand-off (`make handoff`), the budgets per placement, the clock
+  arrivals for neighbours at this outline, the flat timing and clock
+  reports and the release 1.0 wait for a signed-off top.
