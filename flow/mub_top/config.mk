@@ -112,8 +112,13 @@ export MUB_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # Finishing
 # The ECO on the routed top repairs slew, then setup and hold, with a few ps
 # to spare against sign-off's own extraction.
+# The flow's extraction of the routed top equals sign-off's, so only the
+# nets that a round adds need a slew margin. At 20%, the first round of
+# top-outline took 1,219 pins within a fifth of the limit for misses where
+# the extraction had 26, and its 1,270 buffers made setup look 105 ps short
+# on their estimated nets.
 export MUB_ECO_MARGIN = 5
-export MUB_ECO_SLEW_MARGIN = 20
+export MUB_ECO_SLEW_MARGIN = 5
 export MUB_ECO_GATE_OFFSET = 15
 
 # Clock pins slower than sign-off's limit at the typical corner get a buffer.
@@ -128,10 +133,11 @@ export MUB_ECO_SKEW_REACH = 15
 # Leaf buffers of port registers late against the mean may become these.
 export MUB_ECO_FAST_CELLS = BUFx24_ASAP7_75t_SL
 
-# New nets are estimated with 1.4 times the platform's resistance and 1.8
-# times its capacitance, near what the routed slew misses of top-route-grid
-# extracted to.
-export MUB_ECO_WIRE_SCALE = 1.4 1.8
+# New nets are estimated at the platform's resistance and 1.1 times its
+# capacitance, the median of sign-off's extraction over the placement
+# estimate of the previous top's nets. The 1.4 and 1.8 of the previous top,
+# fitted to its worst routed nets, flagged 1,323 pins of which 187 missed.
+export MUB_ECO_WIRE_SCALE = 1 1.1
 # Hold repair estimates new nets on the platform's own wires, on which they
 # come out no slower than routed.
 export MUB_ECO_HOLD_WIRE_SCALE = 1 1
