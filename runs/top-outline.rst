@@ -180,6 +180,35 @@ sinks lie below 440 ps, most of them in the strip of bank 6. So the tree
 still misses the 100 ps skew across both levels, and five sinks miss the
 595 ps insertion limit at SS by up to 4 ps.
 
+ECO rounds
+----------
+
+The first round at the ECO settings of the previous top repaired slew with a
+20% margin, which took 1,219 pins within a fifth of the limit where the
+extraction had 26 over it, and estimated the nets it added on 1.4 times the
+platform's resistance and 1.8 times its capacitance::
+
+    [INFO RSZ-0034] Found 1219 slew violations.
+    [INFO RSZ-0038] Inserted 1270 buffers in 692 nets.
+    FIGURE eco useful skew clkbuf_leaf_346_clk_regs: BUFx24_ASAP7_75t_R for BUFx24_ASAP7_75t_L, u_xbar/g_bank[7].wdata_q[56]$_DFF_P_/D from -105.1 to -96.3 ps
+
+Setup then read 105 ps short on the estimated nets of those buffers, and
+the leaf-swap step set about mending it. The round was stopped. The flow's
+extraction equals sign-off's (the wire study above), so the margin is now 5%
+and new nets are estimated at 1.1 times the platform's capacitance, the
+median of the extraction over the placement estimate. The chain was run
+again from the routed database::
+
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0038] Inserted 13 buffers in 10 nets.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0046] Found 293 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 92 hold buffers.
+    FIGURE eco cells added, resized or moved 499
+    FIGURE eco nets rerouted 948
+
+The repair session took 5 min 30 s.
+
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
 route 68:18, detailed route 75:22.
