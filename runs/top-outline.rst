@@ -180,6 +180,32 @@ sinks lie below 440 ps, most of them in the strip of bank 6. So the tree
 still misses the 100 ps skew across both levels, and five sinks miss the
 595 ps insertion limit at SS by up to 4 ps.
 
+Trial: a sub-tree per region
+----------------------------
+
+On a copy of the placed database, a trial hook ahead of the tree builder
+cut the spine at the middle of each bank pair into five regions, hung each
+region's registers on a net of its own behind a BUFx24 root at their
+centroid, and gave the builder those nets, ``clk``, ``pclk`` and the two
+bus stage nets as its roots (``-clk_nets``), with the same clusters and
+wire values. On a trial global route at SS (no balancing, no repair):
+
+======  =====  ===============  ==========
+region  sinks  arrival          median
+======  =====  ===============  ==========
+0       620    462 to 522 ps    495 ps
+1       991    486 to 562 ps    500 ps
+2       4,029  492 to 526 ps    505 ps
+3       1,026  452 to 512 ps    469 ps
+4       277    446 to 468 ps    452 ps
+======  =====  ===============  ==========
+
+The partition pins came out at 287 (NE, SE) and 328 ps (NW, SW). Within a
+region the sinks lie close, 34 ps apart in the middle region with 4,029 of
+them, and what remains is an offset between regions, which a delay at each
+region's root can take out, and the tail of region 1. The flow does not yet
+build the tree this way.
+
 ECO rounds
 ----------
 
