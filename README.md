@@ -106,8 +106,10 @@ scan shift simulation (`doc/scan.rst`).
   from 417 to 599 ps at SS on the routed extraction, five of them over
   560 ps behind two leaves whose branches cross the second bank pair, and
   404 below 440 ps around bank 6. The tree builder's sub-regions ignore the
-  banks; a tree built per region between the bank pairs is the next step
-  (`runs/top-outline.rst`).
+  banks. A trial with a sub-tree per region between the bank pairs put the
+  4,029 sinks of the middle region within 34 ps and left offsets of up to
+  53 ps between regions, for a delay at each region's root; the flow does
+  not build it yet (`runs/top-outline.rst`).
 - `make signoff` from a clean checkout has not run at this outline. The
   top took 68 minutes in global routing (47 of them in hold repair, 3,238
   buffers) and 75 minutes in detailed routing.
