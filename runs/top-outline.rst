@@ -233,7 +233,17 @@ again from the routed database::
     FIGURE eco cells added, resized or moved 499
     FIGURE eco nets rerouted 948
 
-The repair session took 5 min 30 s.
+The repair session took 5 min 30 s and the route session 48 min (8
+threads). The second round began at::
+
+    FIGURE eco before: setup 8.4 ps, hold -10.4 ps at the slow corner and -16.9 ps at the fast one, 25 pins over the slew limit
+
+The 25 slew pins are the outputs of 22 crossbar cells (``u_xbar/_12412_``
+at 377.8 ps the worst), one cache cell and three placement buffers, each
+driving a heavy net; neither round's slew repair took them (it found 10 and
+47 pins at its 5% margin and resized or buffered few of them), and the
+buffer that ``eco_slew_top.tcl`` puts among a net's loads was not placed on
+any. This is open.
 
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
