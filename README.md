@@ -99,9 +99,11 @@ scan shift simulation (`doc/scan.rst`).
 
 - The top at the new outline is routed but not signed off (run
   top-outline). Before its ECO rounds, on the flow's extraction, it read
-  setup -7.1 ps and hold -45.5/-48.3 ps at SS/FF with 26 slew pins; its two
-  ECO rounds, the skew step, finishing and the sign-off run had not
-  finished at this commit.
+  setup -7.1 ps and hold -45.5/-48.3 ps at SS/FF with 26 slew pins, and
+  after the first round setup +8.4 ps, hold -10.4/-16.9 ps and 25 slew pins
+  on the outputs of heavily loaded crossbar cells that the rounds' slew
+  repair does not take. The second round, the skew step, finishing and the
+  sign-off run had not finished at this commit.
 - The clock tree misses the 100 ps skew across both levels: spine sinks
   from 417 to 599 ps at SS on the routed extraction, five of them over
   560 ps behind two leaves whose branches cross the second bank pair, and
