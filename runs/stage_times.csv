@@ -34,4 +34,9 @@ top-outline,mub_top,4_1_cts,5.74,7.94,8
 top-outline,mub_top,5_1_grt,68.30,100.38,8
 top-outline,mub_top,5_2_route,75.37,514.80,12
 top-outline,mub_top,5_3_fillcell,0.34,0.34,8
-top-outline,mub_top,5_4_5_3_fillcell_extract,0.97,0.96,8
+top-outline,mub_top,5_4_5_3_fillcell_extract,0.83,0.83,8
+top-outline,mub_top,5_4_5_4_eco1_repair,5.50,8.97,8
+top-outline,mub_top,5_4_5_4_eco1_route,48.12,314.78,8
+top-outline,mub_top,5_4_5_route_repair,6.08,10.27,8
+top-outline,mub_top,5_4_5_route_route,47.60,307.08,8
+top-outline,mub_top,5_4_5_route_skew,3.16,4.87,8

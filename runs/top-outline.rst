@@ -245,6 +245,21 @@ driving a heavy net; neither round's slew repair took them (it found 10 and
 buffer that ``eco_slew_top.tcl`` puts among a net's loads was not placed on
 any. This is open.
 
+The second round found 69 hold endpoints and added 32 hold buffers (74
+cells changed, 148 nets rerouted); its route session took 47 min 36 s. The
+skew step then read, on the extraction of the second round::
+
+    FIGURE eco before: setup 7.9 ps, hold -15.8 ps at the slow corner and -9.1 ps at the fast one, 20 pins over the slew limit
+
+and swapped no leaf. The finishing stage's own drop analysis reads 2.39%
+(15.1 mV worst), over the top's 1.5% share; the previous top read 2.42%
+before its clock buffers left the row ends beside the SRAMs, and here many
+leaf buffers stand at row ends in the bank strips. The top after two rounds
+therefore misses hold, slew and, by the flow's estimate, IR drop, as well
+as the skew across both levels above. Its sign-off run could not finish in
+this session.
+
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global
-route 68:18, detailed route 75:22.
+route 68:18, detailed route 75:22, ECO rounds 5:30 + 48:07 and 6:05 +
+47:36, skew step 3:09.

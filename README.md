@@ -102,8 +102,11 @@ scan shift simulation (`doc/scan.rst`).
   setup -7.1 ps and hold -45.5/-48.3 ps at SS/FF with 26 slew pins, and
   after the first round setup +8.4 ps, hold -10.4/-16.9 ps and 25 slew pins
   on the outputs of heavily loaded crossbar cells that the rounds' slew
-  repair does not take. The second round, the skew step, finishing and the
-  sign-off run had not finished at this commit.
+  repair does not take. After the second round and the skew step it reads
+  setup +7.9 ps, hold -15.8 ps at SS and -9.1 ps at FF and 20 slew pins,
+  and the finishing stage's own drop analysis 2.39% against the top's 1.5%
+  share (leaf buffers at row ends in the bank strips). Its sign-off run
+  could not finish in this session.
 - The clock tree misses the 100 ps skew across both levels: spine sinks
   from 417 to 599 ps at SS on the routed extraction, five of them over
   560 ps behind two leaves whose branches cross the second bank pair, and
