@@ -140,13 +140,13 @@ marked open are listed in the README with their figures.
    * - C3
      - The committed ECO chain was not the one that made the signed-off database, and a trial of it stalled.
      - high
-     - open
+     - The chain in flow/top_backend.mk (two repair rounds and the skew step, margins calibrated to the extraction) built the top of top-outline with no hand step; that top is not closed (hold -15.8 ps, 20 slew pins), so this stays open.
      - runs top-eco-chain-trial, top-outline
    * - C4
      - Closure rested on six ECO rounds after detailed routing: setup -110 ps at SS and 347 slew pins on the routed wires, the tree balanced only after routing.
      - high
      - The global route's wire capacitance follows sign-off's extraction (M5, M6, M7), slew is repaired at global route with a 16% margin, the bank registers stand beside their bank's pins, and the tree is built on realistic clock wires and balanced on the router's wires before repair.
-     - run top-outline (open: not yet routed)
+     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels still over 100 ps (open)
    * - C5
      - Margins were thin: top setup +0.75 ps at SS, hold +5.1 ps at FF, flat hold +1.4 ps, port registers 42.4 of 44.45 ps.
      - medium
@@ -155,8 +155,8 @@ marked open are listed in the README with their figures.
    * - C6
      - make signoff took longer than a working session.
      - medium
-     - open; stage wall times are recorded by scripts/stage_times.py
-     - runs/stage_times.csv
+     - open. The partition's sign-off now runs beside the top's build, the top routes on 12 threads and every step's wall time is recorded; the top took 68 min in global route, 75 min in detailed route and 54 min for each ECO round.
+     - runs/stage_times.csv (part-outline, top-outline)
    * - C7
      - Nine of the top's mutants survived with no record of them.
      - medium
