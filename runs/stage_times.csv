@@ -40,3 +40,6 @@ top-outline,mub_top,5_4_5_4_eco1_route,48.12,314.78,8
 top-outline,mub_top,5_4_5_route_repair,6.08,10.27,8
 top-outline,mub_top,5_4_5_route_route,47.60,307.08,8
 top-outline,mub_top,5_4_5_route_skew,3.16,4.87,8
+top-outline,mub_top,6_1_fill,0.30,0.30,8
+top-outline,mub_top,6_1_merge,0.34,0.33,8
+top-outline,mub_top,6_report,10.39,10.65,8
