@@ -255,9 +255,33 @@ and swapped no leaf. The finishing stage's own drop analysis reads 2.39%
 (15.1 mV worst), over the top's 1.5% share; the previous top read 2.42%
 before its clock buffers left the row ends beside the SRAMs, and here many
 leaf buffers stand at row ends in the bank strips. The top after two rounds
-therefore misses hold, slew and, by the flow's estimate, IR drop, as well
-as the skew across both levels above. Its sign-off run could not finish in
-this session.
+therefore misses hold and slew, as well as the skew across both levels
+above.
+
+Sign-off
+--------
+
+``signoff run signoff/mub_top.toml --out build/signoff/mub_top -j 12
+--record`` on the final database read, check by check as it went::
+
+    FAIL  electrical   11 of 13 items passed, 163 s
+            fail slew/func/SS: 20 pins over; worst u_xbar/_12431_/Y 0.348 ns (at most 0.32), u_xbar/_12442_/Y 0.3477 ns (at most 0.32)
+    FAIL  slack        30 of 36 items passed, 170 s
+            fail hold/func/SS: -0.016527 ns (at least 0), dma_in_data[70] to u_dma/stage1_data[70]$_DFF_P_/D; 1 of 15999 endpoints miss, by 0.01653 ns in all
+            fail hold/func/FF: -0.009389 ns (at least 0), dma_in_data[70] to u_dma/stage1_data[70]$_DFF_P_/D; 1 of 15999 endpoints miss, by 0.009389 ns in all
+    PASS  clocks       16 of 16 items passed, 605 s
+    PASS  lvs          7 of 7 items passed, 952 s
+    PASS  ir           2 of 2 items passed, 1096 s
+    PASS  routing      6 of 6 items passed, 1227 s
+    PASS  rtl          6 of 6 items passed, 1228 s
+    PASS  mutants      2 of 2 items passed, 1320 s
+
+Setup passes at every corner. Hold misses on one endpoint, a bus input of
+stage 1, and slew on the 20 crossbar outputs. Sign-off's drop check, fed at
+the M9 supply pins, passes, where the finishing stage's own analysis read
+2.39%. The rtl check no longer rests any compare point on random cycles:
+with the ingress parity trees built as fixed XOR2 trees, every point is
+proved. The remaining checks were still running when the session ended.
 
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global

@@ -51,7 +51,7 @@ figure that rests on them is an estimate.
 | static IR drop | 1.5% per level | 1.33% | not measured | partition met |
 | slew, capacitance | Liberty | met | 26 pins over | open at the top |
 | DRC, LVS | clean | 0, pass | router: 0 violations; no sign-off run | partition met |
-| final netlist against the RTL | proved | proved | parity trees now fixed cells, not yet run | partition met |
+| final netlist against the RTL | proved | proved | rtl check passes with every point proved (sign-off run of top-outline, unfinished) | met |
 | scan | chains flush | 2 chains | not run | partition met |
 | cells | partition 38,000, top 34,000 | 23,432 synthesized | 32,468 synthesized | met |
 
@@ -103,10 +103,11 @@ scan shift simulation (`doc/scan.rst`).
   after the first round setup +8.4 ps, hold -10.4/-16.9 ps and 25 slew pins
   on the outputs of heavily loaded crossbar cells that the rounds' slew
   repair does not take. After the second round and the skew step it reads
-  setup +7.9 ps, hold -15.8 ps at SS and -9.1 ps at FF and 20 slew pins,
-  and the finishing stage's own drop analysis 2.39% against the top's 1.5%
-  share (leaf buffers at row ends in the bank strips). Its sign-off run
-  could not finish in this session.
+  setup +7.9 ps, hold -15.8 ps at SS and -9.1 ps at FF and 20 slew pins.
+  Its sign-off run, which had not finished at this commit, fails slack on
+  one hold endpoint (`dma_in_data[70]` into bus stage 1, -16.5 ps at SS,
+  -9.4 ps at FF) and electrical on those 20 slew pins; setup, clocks, IR,
+  LVS, routing, rtl (every compare point proved) and mutants pass.
 - The clock tree misses the 100 ps skew across both levels: spine sinks
   from 417 to 599 ps at SS on the routed extraction, five of them over
   560 ps behind two leaves whose branches cross the second bank pair, and
@@ -121,7 +122,6 @@ scan shift simulation (`doc/scan.rst`).
 - The top's mutant check leaves control mutant 94 alive (flush commands one
   cycle early, which the interface allows); seven other survivors are shown
   unable to change an output (`runs/top-mutants.rst`).
-- The top's equivalence with the fixed parity trees has not run.
 - The hand-off (`make handoff`), the budgets per placement, the clock
   arrivals for neighbours at this outline, the flat timing and clock
   reports and the release 1.0 wait for a signed-off top.
