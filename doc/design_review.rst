@@ -171,4 +171,4 @@ marked open are listed in the README with their figures.
      - Four of the top's 23,225 compare points rested on random cycles: entry_valid[1:0], parity_error and parity_event of the ingress buffer.
      - low
      - Synthesis builds the two 64-bit parity trees of the ingress buffer as fixed XOR2 trees, since ABC regrouped them beyond the proof engine's conflict budget.
-     - open until the top's sign-off run at the new outline
+     - sign-off's rtl check of run top-outline: every compare point proved
