@@ -262,7 +262,7 @@ Sign-off
 --------
 
 ``signoff run signoff/mub_top.toml --out build/signoff/mub_top -j 12
---record`` on the final database read, check by check as it went::
+--record`` on the final database read::
 
     FAIL  electrical   11 of 13 items passed, 163 s
             fail slew/func/SS: 20 pins over; worst u_xbar/_12431_/Y 0.348 ns (at most 0.32), u_xbar/_12442_/Y 0.3477 ns (at most 0.32)
@@ -281,7 +281,17 @@ stage 1, and slew on the 20 crossbar outputs. Sign-off's drop check, fed at
 the M9 supply pins, passes, where the finishing stage's own analysis read
 2.39%. The rtl check no longer rests any compare point on random cycles:
 with the ingress parity trees built as fixed XOR2 trees, every point is
-proved. The remaining checks were still running when the session ended.
+proved. The run ended after 40 minutes::
+
+    PASS  drc          3 of 3 items passed, 2170 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL mub_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``): setup +8.7 ps, hold -16.5 ps, port
+registers within 43.1 ps of the mean (limit 44.45), clock slew 29.7 ps, IR
+drop 0.90%, DRC 0, die 139,497 um2. The project's own checks (flat timing,
+skew across both levels, cell mix, scan shift, port arrival) were not run
+on it.
 
 Stage wall times are in ``runs/stage_times.csv`` (run ``top-outline``):
 synthesis 0:57, global place 8:09, resize 6:00, clock tree 5:45, global

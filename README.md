@@ -51,7 +51,7 @@ figure that rests on them is an estimate.
 | static IR drop | 1.5% per level | 1.33% | not measured | partition met |
 | slew, capacitance | Liberty | met | 26 pins over | open at the top |
 | DRC, LVS | clean | 0, pass | router: 0 violations; no sign-off run | partition met |
-| final netlist against the RTL | proved | proved | rtl check passes with every point proved (sign-off run of top-outline, unfinished) | met |
+| final netlist against the RTL | proved | proved | rtl check passes with every point proved (sign-off run of top-outline) | met |
 | scan | chains flush | 2 chains | not run | partition met |
 | cells | partition 38,000, top 34,000 | 23,432 synthesized | 32,468 synthesized | met |
 
@@ -104,10 +104,12 @@ scan shift simulation (`doc/scan.rst`).
   on the outputs of heavily loaded crossbar cells that the rounds' slew
   repair does not take. After the second round and the skew step it reads
   setup +7.9 ps, hold -15.8 ps at SS and -9.1 ps at FF and 20 slew pins.
-  Its sign-off run, which had not finished at this commit, fails slack on
+  Its sign-off run reads SIGNOFF FAIL with 27 checks passed: slack fails on
   one hold endpoint (`dma_in_data[70]` into bus stage 1, -16.5 ps at SS,
-  -9.4 ps at FF) and electrical on those 20 slew pins; setup, clocks, IR,
-  LVS, routing, rtl (every compare point proved) and mutants pass.
+  -9.4 ps at FF) and electrical on those 20 slew pins; setup (+8.7 ps),
+  clocks, IR (0.90%), DRC, LVS, routing, rtl (every compare point proved),
+  mutants and the outline goal pass. The project's own checks were not run
+  on it.
 - The clock tree misses the 100 ps skew across both levels: spine sinks
   from 417 to 599 ps at SS on the routed extraction, five of them over
   560 ps behind two leaves whose branches cross the second bank pair, and
