@@ -47,7 +47,7 @@ ROUTE_CORES := 12
 # Setting lines of one section of config.mk, comments and blank lines left
 # out; the lines above the first section belong to synthesis. The dollars
 # are doubled twice, since the stamp rule passes through call and eval.
-section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$$$/ {s = substr($$$$0, 3)} \
+section = awk -v want='$(2)' '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing|Last repair)$$$$/ {s = substr($$$$0, 3)} \
   !/^\#/ && NF && (s == want || (s == "" && want == "Synthesis"))' $(1)/config.mk
 
 # A stage runs again when the content of its inputs changes. Its stamp holds

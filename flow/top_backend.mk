@@ -5,12 +5,14 @@
 TOP_CTS_IN := $(addprefix $(SCRIPTS)/,cts_top.tcl post_cts_top.tcl) $(PART)/mub_part_slow.lib $(PART)/mub_part_fast.lib
 TOP_ROUTE_IN := $(SCRIPTS)/routing_layers_top.tcl
 TOP_ECO_IN := $(addprefix $(SCRIPTS)/,eco_top.tcl eco_clock_top.tcl eco_skew_top.tcl eco_slew_top.tcl)
+TOP_LAST_IN := $(SCRIPTS)/eco_last_top.tcl
 TOP_FINISH_IN := $(SCRIPTS)/final_top.tcl
 TOP_REPORTS := $(BUILD)/mub_top/reports/asap7/mub_top/base
 
 $(eval $(call stamp_rule,mub_top,cts,Clock tree,$(TOP_CTS_IN)))
 $(eval $(call stamp_rule,mub_top,route,Routing,$(TOP_ROUTE_IN)))
 $(eval $(call stamp_rule,mub_top,eco,Finishing,$(TOP_ECO_IN)))
+$(eval $(call stamp_rule,mub_top,last,Last repair,$(TOP_LAST_IN)))
 $(eval $(call stamp_rule,mub_top,finish,Finishing,$(TOP_FINISH_IN)))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,mub_top,cts)
@@ -30,23 +32,35 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
 # one could only estimate. Each round repairs in one session and routes in
 # another, and the route session runs again where the router stops on a pin
 # without access point (eco_top.tcl). The first round reads the extraction
-# of a session of its own; the last writes 5_route.odb, which finishing
-# reads. A last session swaps the leaf buffers of registers that still miss
-# setup for a slower flavour (eco_skew_top.tcl). A swap changes no wire, so
-# that session's figures are sign-off's, and its margin is 1 ps. The
-# previous top needed six rounds after a tree balanced only after routing
-# (runs top-eco-clock, top-eco-slew, top-eco-chain-trial).
+# of a session of its own; the second writes 5_4_eco2.odb. A last session
+# swaps the leaf buffers of registers that still miss setup for a slower
+# flavour (eco_skew_top.tcl). A swap changes no wire, so that session's
+# figures are sign-off's, and its margin is 1 ps. The previous top needed
+# six rounds after a tree balanced only after routing (runs top-eco-clock,
+# top-eco-slew, top-eco-chain-trial).
 top_eco_step = $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) $(timed_run) run RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl MUB_ECO_STEP=$(1) \
   MUB_ECO_IN=$(2) MUB_ECO_OUT=$(3) MUB_ECO_DRC_IN=$(4) MUB_ECO_MODE=$(5) RUN_LOG_NAME_STEM=5_4_$(3)_$(1)
 top_eco_round = $(call top_eco_step,repair,$(1),$(2),$(3),$(4)) && \
   { $(call top_eco_step,route,$(1),$(2)) || $(call top_eco_step,route,$(1),$(2)) || \
     $(call top_eco_step,route,$(1),$(2)); }
 
-$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
+$(TOP)/5_4_eco2.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
 	$(call top_eco_step,extract,5_3_fillcell,5_3_fillcell)
 	$(call top_eco_round,5_3_fillcell,5_4_eco1,,repair)
-	$(call top_eco_round,5_4_eco1,5_route,$(TOP_REPORTS)/5_4_eco1_drc.rpt,repair)
-	$(call top_eco_step,skew,5_route,5_route,,skew) MUB_ECO_MARGIN=1
+	$(call top_eco_round,5_4_eco1,5_4_eco2,$(TOP_REPORTS)/5_4_eco1_drc.rpt,repair)
+	$(call top_eco_step,skew,5_4_eco2,5_4_eco2,,skew) MUB_ECO_MARGIN=1
+
+# Last repair on the extraction of the second round (eco_last_top.tcl):
+# drivers that sign-off's extraction puts over the slew limit are sized up,
+# and hold misses at either window get a buffer at the endpoint. The route
+# session of eco_top.tcl routes the changed nets, on the threads of the
+# detailed router, and writes 5_route.odb, which finishing reads.
+top_last_route = $(call top_eco_step,route,5_4_eco2,5_route) NUM_CORES=$(ROUTE_CORES)
+
+$(TOP)/5_route.odb: $(TOP)/5_4_eco2.odb $(call stamp,mub_top,last)
+	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) $(timed_run) run RUN_SCRIPT=$(SCRIPTS)/eco_last_top.tcl \
+	  MUB_ECO_IN=5_4_eco2 MUB_ECO_OUT=5_route RUN_LOG_NAME_STEM=5_5_route_last
+	$(top_last_route) || $(top_last_route) || $(top_last_route)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,mub_top,finish)
@@ -56,10 +70,11 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,mub_top,finish)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) do-gds
 
-.PHONY: cts-top grt-top route-top eco-top finish-top gds-top
+.PHONY: cts-top grt-top route-top eco-top last-top finish-top gds-top
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_3_fillcell.odb
-eco-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_4_eco2.odb
+last-top: $(TOP)/5_route.odb
 finish-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds

@@ -162,3 +162,22 @@ export MUB_ECO_ROW_END_SHIFT = 7
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MUB_PART_VIEWS)/mub_part_typical.lib
 export PRE_FINAL_REPORT_TCL = $(MUB_SCRIPTS)/final_top.tcl
 export ADDITIONAL_GDS = $(MUB_PART_VIEWS)/6_final.gds
+
+# Last repair
+# After the ECO rounds (eco_last_top.tcl), on their extraction, in ps:
+# drivers over MUB_LAST_SLEW_TARGET are sized up; the Liberty limit is 320.
+# The target leaves room for the reroute of the resized cells' nets: in a
+# trial on the second round of top-outline it took 59 drivers, the 20 over
+# the limit among them, from up to 348 ps to at most 266 ps.
+export MUB_LAST_SLEW_TARGET = 290
+# Endpoints with less hold than this at either window get a buffer ahead of
+# them, up to three in turn, while setup at the slow window keeps the room.
+# A BUFx2 gives about 25 ps at SS; an HB4xp67 took 100 ps of setup.
+export MUB_LAST_HOLD_MARGIN = 5
+# A partition's pins take 15: its timing view read hold at its inputs up to
+# 8.5 ps better at FF than flat timing (top-outline, second round).
+export MUB_LAST_PART_HOLD_MARGIN = 15
+export MUB_LAST_HOLD_TRIES = 3
+export MUB_LAST_HOLD_CELL = BUFx2_ASAP7_75t_R
+export MUB_LAST_SETUP_ROOM = 20
+export MUB_LAST_HOLD_FALLBACK = BUFx2_ASAP7_75t_SL
