@@ -55,7 +55,8 @@ $(TOP)/5_4_eco2.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
 # and hold misses at either window get a buffer at the endpoint. The route
 # session of eco_top.tcl routes the changed nets, on the threads of the
 # detailed router, and writes 5_route.odb, which finishing reads.
-top_last_route = $(call top_eco_step,route,5_4_eco2,5_route) NUM_CORES=$(ROUTE_CORES)
+top_last_route = $(call top_eco_step,route,5_4_eco2,5_route) NUM_CORES=$(ROUTE_CORES) \
+  RUN_LOG_NAME_STEM=5_5_route_route
 
 $(TOP)/5_route.odb: $(TOP)/5_4_eco2.odb $(call stamp,mub_top,last)
 	$(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) $(timed_run) run RUN_SCRIPT=$(SCRIPTS)/eco_last_top.tcl \
