@@ -150,15 +150,17 @@ are scaled alike and rounded up.
 corner  top ports, from the top's       partition ports, from the            tolerance
         ``clk`` pin                     partition's ``clk`` pin
 ======  ==============================  ===================================  =========
-SS      472 ps                          230 ps                               30 ps
-TT      369 ps                          175 ps                               25 ps
-FF      312 ps                          124 ps                               20 ps
+SS      439 ps                          230 ps                               30 ps
+TT      353 ps                          175 ps                               25 ps
+FF      305 ps                          124 ps                               20 ps
 ======  ==============================  ===================================  =========
 
-The top's figures are the measured ones. The routed top of run
-``top-eco-slew`` came out at 472.4 ps at the slow corner, 368.9 ps at the
-typical and 311.5 ps at the fast (``make check-port-arrival``), against the
-480, 360 and 295 ps that the table first gave. Its FF/SS ratio (0.66) is
+The top's figures are the measured ones. The routed top at the present
+outline (run ``top-outline``) came out at 438.7 ps at the slow corner,
+353.2 ps at the typical and 304.5 ps at the fast (``make
+check-port-arrival``). The top of the previous outline (run
+``top-eco-slew``) had 472.4, 368.9 and 311.5 ps, and the plan first gave
+480, 360 and 295 ps. Its FF/SS ratio (0.66) is
 above the partition's (0.61) because more of its insertion is wire, so no
 change to the tree could meet both ends: a stage that makes the slow mean
 later makes the fast one later too. Against the first table,
@@ -178,14 +180,15 @@ The condition on neighbours is then:
   ``upd_*``, ``dma_*`` and ``m_axi_*`` ports are clocked within the tolerance
   of the top's arrival, measured from the clock source point that drives our
   ``clk`` pin. For example, at the slow corner they must see the clock between
-  450 and 510 ps after it.
+  409 and 469 ps after it.
 - The registers that face our APB ports are clocked within the tolerance of
   our own mean ``pclk`` arrival, which the hand-off reports. The 2.5 ns budget
   leaves setup slack to spare, but hold counts from that arrival.
 - Inside the top, each corridor register facing a partition pin is clocked
   within the tolerance of the partition's arrival, counted from where the
   top's tree reaches that partition's ``clk`` pin. With the trunk feeding the
-  pin about 250 ps after the top's ``clk`` pin, that is again about 480 ps.
+  pin 286 to 337 ps after the top's ``clk`` pin at SS (run ``top-outline``),
+  that is 483 to 534 ps.
 
 The SDC checks setup and hold at both ends of the window. Every input delay is
 widened by the tolerance, later for setup and earlier for hold, and every

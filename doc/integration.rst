@@ -71,15 +71,15 @@ tolerance:
 ======  ==========================  =========
 corner  arrival at port registers   tolerance
 ======  ==========================  =========
-SS      472 ps                      30 ps
-TT      369 ps                      25 ps
-FF      312 ps                      20 ps
+SS      439 ps                      30 ps
+TT      353 ps                      25 ps
+FF      305 ps                      20 ps
 ======  ==========================  =========
 
-These arrivals were measured on the top signed off at the previous outline
-(run ``top-eco-slew``). The top at the present outline has not been signed
-off, and its arrivals must be measured again on its routed database before
-they are given to chip integration.
+These arrivals are the means measured on the routed top at the present
+outline (run ``top-outline``, after its last repair, which changed no
+clock cell). A rebuild of the clock tree moves them, and they are measured
+again on each routed top.
 
 The derivation and the check that holds the layout to these figures are in
 ``budgets.rst``. A neighbour clocked 180 ps early races hold on the 289 bits

@@ -43,3 +43,8 @@ top-outline,mub_top,5_4_5_route_skew,3.16,4.87,8
 top-outline,mub_top,6_1_fill,0.30,0.30,8
 top-outline,mub_top,6_1_merge,0.34,0.33,8
 top-outline,mub_top,6_report,10.39,10.65,8
+top-last,mub_top,5_5_route_last,20.56,42.56,8
+top-last,mub_top,5_5_route_route,34.39,295.99,12
+top-last,mub_top,6_1_fill,0.25,0.25,8
+top-last,mub_top,6_1_merge,0.34,0.34,8
+top-last,mub_top,6_report,10.56,10.81,8

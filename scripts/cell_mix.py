@@ -16,9 +16,11 @@ def physical_only(master):
 
 def is_hold_buffer(inst):
     # Hold repair names its buffers hold<N>, under the instance's module path
-    # when the database keeps hierarchy. Delay cells (HB*) serve only hold.
+    # when the database keeps hierarchy, and the top's last repair names its
+    # own eco_last_hold_<N>_. Delay cells (HB*) serve only hold.
     leaf = re.split(r"[/.]", inst.getName())[-1]
-    return leaf.startswith("hold") or inst.getMaster().getName().startswith("HB")
+    return (leaf.startswith(("hold", "eco_last_hold"))
+            or inst.getMaster().getName().startswith("HB"))
 
 
 def main():

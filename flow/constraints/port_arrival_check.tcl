@@ -17,10 +17,11 @@ set role [required ROLE]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # Stated mean clk arrival at the port registers, from the level's clk pin.
-# The top's figures are the routed top's measured means (run top-eco-slew),
-# which replaced the plan's 480, 360 and 295 ps (doc/budgets.rst).
+# The top's figures are the routed top's measured means at the current
+# outline (run top-outline), which replaced those of the previous outline
+# (472, 369 and 312 ps) and the plan's 480, 360 and 295 ps (doc/budgets.rst).
 set planned {
-    mub_top {slow 472 typical 369 fast 312}
+    mub_top {slow 439 typical 353 fast 305}
     mub_part {slow 230 typical 175 fast 124}
 }
 set stated [dict get $planned $level $role]

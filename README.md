@@ -10,49 +10,48 @@ pipeline stages of the host DMA engine's 288-bit bus. The library is ASAP7 and
 the main clock is 1.125 GHz (889 ps) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![mub_top at the current outline, routed, before its ECO rounds](runs/pictures/mub_top_routed.png)
+![mub_top at the current outline, routed and signed off (run top-last)](runs/pictures/mub_top_final.png)
 
-**Status: not signed off.** The floorplan changed to the outline that the
-requirements give: partitions of 223.0 x 84.24 um at 54.0% utilization and
-a top of 458.03 x 304.56 um, 1.504 times as wide as tall. `mub_part` is
-signed off at this outline (SIGNOFF PASS, 28 checks, run part-outline). The
-top has been rebuilt at this outline by the committed flow and routed with
-no violation (run top-outline); at this commit its two ECO rounds were still
-running, and it has no sign-off run at this outline, so none of the top's
-targets is shown as met below. The top that was signed off before (run
-top-eco-slew, 428.0 x 320.2 um) is not the committed design.
+**Status: both levels pass sign-off, and two targets are still missed.**
+`mub_part` gives SIGNOFF PASS with 28 checks (run part-outline) and
+`mub_top` SIGNOFF PASS with 29 (run top-last, the routed top of run
+top-outline after its last repair). The project's own checks miss two
+targets at the top: clock skew across both levels is 166.1 ps at SS against
+100 ps, and the channels between partitions are 12.008 um against 12 um.
+Both are in `signoff/pending`, and both need a new top from the floorplan
+on. The design is therefore not signed off to its requirements, and
+`make signoff` has not been run from a clean checkout at this outline.
 
 ## Targets and results
 
 Partition figures come from its sign-off run on run part-outline (commit
-a8e5b29). Top figures come from run top-outline on the flow's extraction of
-the routed top before its ECO rounds, timed one corner at a time (commit
-8f19eeb); they are not sign-off's. The SRAM models are typical only, so every
-figure that rests on them is an estimate.
+a8e5b29). Top figures come from the sign-off run and the own checks on run
+top-last (flow at commit bf69d3b, which adds the last repair to the chain
+that built top-outline). The SRAM models are typical only, so every figure
+that rests on them is an estimate.
 
-| target | bar | partition (part-outline) | top (top-outline, routed, before ECO) | state |
+| target | bar | partition (part-outline) | top (top-last) | state |
 |---|---|---|---|---|
-| setup at SS with OCV, clk 889 ps | >= 0 | +117.5 ps | -11.7 ps | partition met, top open |
-| hold at SS, TT, FF | >= 0 | +6.5 ps at FF | -53.8 ps at SS, -51.8 ps at FF | partition met, top open |
-| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | not judged | open at the top |
+| setup at SS with OCV, clk 889 ps | >= 0 | +117.5 ps | +6.8 ps; flat across both levels +33.0 ps between internal pins | met |
+| hold at SS, TT, FF | >= 0 | +6.5 ps at FF | +8.0, +8.2, +3.9 ps; flat +4.3 ps at FF | met |
+| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | met in sign-off; port arrival at 439, 353, 305 ps passes | met |
 | throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | same bench | met |
 | merge word read | 6 cycles | 6 | | met |
 | sort | under 2,048 cycles | 1,750 | | met |
-| insertion delay across both levels | 595 ps | partition 197 ps | spine sinks up to 599 ps at SS (5 over 560) | open |
-| skew across both levels | 100 ps | partition 27.7 ps | spine 417 to 599 ps at SS, 5th to 95th percentile 439 to 505 ps; partition flops about 483 to 534 ps | open |
-| port registers near the mean arrival | 44 ps (5%) | 13.6 ps | not judged | open at the top |
-| hold buffers | under 10% of cell area | 4.44% (`make check-cells`) | 3,238 added at global route, share not measured | partition met, top open |
+| insertion delay across both levels | 595 ps | partition 197 ps | 565.0 ps at SS | met |
+| skew across both levels | 100 ps | partition 27.7 ps | 166.1 ps at SS, 132.8 ps at FF (spine sinks 399 to 565 ps at SS) | missed |
+| port registers near the mean arrival | 44.45 ps (5%) | 13.6 ps | 43.5 ps | met |
+| hold buffers | under 10% of cell area | 4.44% | 5.41% | met |
 | partition utilization | 54% | 54.0% (54 +- 0.5 checked) | | met |
-| outline | partition at most 18,800 um2, top at most 140,000 um2, about 1.5 wide to tall | 18,785.5 um2 | 139,497 um2, 1.504 (1.45 to 1.55 checked) | partition met, top not signed off |
-| channels between partitions | 12 um at most | | 11.984 um | met on the placed top |
+| outline | partition at most 18,800 um2, top at most 140,000 um2, about 1.5 wide to tall | 18,785.5 um2 | 139,497 um2, 1.504 | met |
+| channels between partitions | 12 um at most | | 12.008 um | missed |
 | routing layers | partition M1 to M6, top to M7, M8/M9 power | M2 to M6 | M2 to M7 | met |
-| global route of the top | no overflow | | 0 edges (top-outline) | met |
-| SLVT | 35% of cells at most | 17.51% (`make check-cells`) | not measured | partition met, top open |
-| static IR drop | 1.5% per level | 1.33% | not measured | partition met |
-| slew, capacitance | Liberty | met | 26 pins over | open at the top |
-| DRC, LVS | clean | 0, pass | router: 0 violations; no sign-off run | partition met |
-| final netlist against the RTL | proved | proved | rtl check passes with every point proved (sign-off run of top-outline) | met |
-| scan | chains flush | 2 chains | not run | partition met |
+| SLVT | 35% of cells at most | 17.51% | 12.79% | met |
+| static IR drop | 1.5% per level | 1.33% | 0.90% | met |
+| slew, capacitance | Liberty | met | met | met |
+| DRC, LVS | clean | 0, pass | 0, pass | met |
+| final netlist against the RTL | proved | proved | proved, every compare point | met |
+| scan | chains flush | 2 chains | 9 chains flush (`scripts/scan_shift.py`) | met |
 | cells | partition 38,000, top 34,000 | 23,432 synthesized | 32,468 synthesized | met |
 
 ## Layout of the repository
@@ -97,33 +96,23 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- The top at the new outline is routed but not signed off (run
-  top-outline). Before its ECO rounds, on the flow's extraction, it read
-  setup -7.1 ps and hold -45.5/-48.3 ps at SS/FF with 26 slew pins, and
-  after the first round setup +8.4 ps, hold -10.4/-16.9 ps and 25 slew pins
-  on the outputs of heavily loaded crossbar cells that the rounds' slew
-  repair does not take. After the second round and the skew step it reads
-  setup +7.9 ps, hold -15.8 ps at SS and -9.1 ps at FF and 20 slew pins.
-  Its sign-off run reads SIGNOFF FAIL with 27 checks passed: slack fails on
-  one hold endpoint (`dma_in_data[70]` into bus stage 1, -16.5 ps at SS,
-  -9.4 ps at FF) and electrical on those 20 slew pins; setup (+8.7 ps),
-  clocks, IR (0.90%), DRC, LVS, routing, rtl (every compare point proved),
-  mutants and the outline goal pass. The project's own checks were not run
-  on it.
-- The clock tree misses the 100 ps skew across both levels: spine sinks
-  from 417 to 599 ps at SS on the routed extraction, five of them over
-  560 ps behind two leaves whose branches cross the second bank pair, and
-  404 below 440 ps around bank 6. The tree builder's sub-regions ignore the
-  banks. A trial with a sub-tree per region between the bank pairs put the
-  4,029 sinks of the middle region within 34 ps and left offsets of up to
-  53 ps between regions, for a delay at each region's root; the flow does
-  not build it yet (`runs/top-outline.rst`).
-- `make signoff` from a clean checkout has not run at this outline. The
-  top took 68 minutes in global routing (47 of them in hold repair, 3,238
-  buffers) and 75 minutes in detailed routing.
+- Clock skew across both levels is 166.1 ps at SS and 132.8 ps at FF
+  (`make check-clocks`, run top-last). The tree is balanced at the tree
+  stage on a trial global route, which reads trunk and branch nets up to
+  64 ps slower than the routed extraction, and by a different amount on each
+  branch, so the balance does not survive routing (`runs/top-last.rst`).
+- The channels between the partitions are 12.008 um, 8 nm over the limit:
+  the outline rounded the east partitions' x up to the 0.048 um grid.
+- Both need a new top from the floorplan on. `make signoff` from a clean
+  checkout has not run at this outline: the top alone spent 68 minutes in
+  global routing (47 in hold repair), 75 in detailed routing, two ECO rounds
+  of about 54 minutes, the last repair (55 minutes) and 38 minutes of
+  sign-off, which leaves no room in a six-hour run.
+- Margins are thinner than the project's aims of +10 ps setup at SS and
+  +5 ps hold at FF: setup +6.8 ps, hold +3.9 ps at FF, flat hold +4.3 ps at
+  FF, port registers 43.5 ps against 44.45.
 - The top's mutant check leaves control mutant 94 alive (flush commands one
   cycle early, which the interface allows); seven other survivors are shown
   unable to change an output (`runs/top-mutants.rst`).
-- The hand-off (`make handoff`), the budgets per placement, the clock
-  arrivals for neighbours at this outline, the flat timing and clock
-  reports and the release 1.0 wait for a signed-off top.
+- Budgets per placement from a release run and release 1.0 wait for a
+  `make signoff` run from a clean checkout.
