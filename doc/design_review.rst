@@ -140,18 +140,18 @@ marked open are listed in the README with their figures.
    * - C3
      - The committed ECO chain was not the one that made the signed-off database, and a trial of it stalled.
      - high
-     - The chain in flow/top_backend.mk (two repair rounds and the skew step, margins calibrated to the extraction) built the top of top-outline with no hand step; that top is not closed (hold -15.8 ps, 20 slew pins), so this stays open.
-     - runs top-eco-chain-trial, top-outline
+     - The chain in flow/top_backend.mk (two repair rounds, the skew step and a last repair on the extraction) built the top with no hand step, and it passes sign-off. It has not yet run from a clean checkout in one make signoff, so this stays open.
+     - runs top-eco-chain-trial, top-outline, top-last (SIGNOFF PASS)
    * - C4
      - Closure rested on six ECO rounds after detailed routing: setup -110 ps at SS and 347 slew pins on the routed wires, the tree balanced only after routing.
      - high
      - The global route's wire capacitance follows sign-off's extraction (M5, M6, M7), slew is repaired at global route with a 16% margin, the bank registers stand beside their bank's pins, and the tree is built on realistic clock wires and balanced on the router's wires before repair.
-     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels still over 100 ps (open)
+     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels 166.1 ps at SS after routing (run top-last, open), because the tree stage's trial global route misjudges its branches
    * - C5
      - Margins were thin: top setup +0.75 ps at SS, hold +5.1 ps at FF, flat hold +1.4 ps, port registers 42.4 of 44.45 ps.
      - medium
-     - open
-     - README, Open work
+     - open. The last repair holds 15 ps at partition pins, where the partition's view reads hold up to 8.5 ps better than flat timing. Run top-last has setup +6.8 ps, hold +3.9 ps at FF, flat hold +4.3 ps and port registers 43.5 ps.
+     - README, Open work; run top-last
    * - C6
      - make signoff took longer than a working session.
      - medium
