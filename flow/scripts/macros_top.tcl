@@ -15,7 +15,7 @@ proc size_of {inst} {
 # North partitions as drawn, south ones mirrored about x (MX), so that the
 # pin edge of every partition faces the spine.
 lassign [size_of [$block findInst u_part_nw]] part_width part_height
-set east_x [expr {0.048 * ceil(($part_width + $::env(MUB_CHANNEL)) / 0.048 - 1e-6)}]
+set east_x [expr {0.048 * floor(($part_width + $::env(MUB_CHANNEL)) / 0.048 + 1e-6)}]
 set north_y [expr {$height - $part_height}]
 place_macro -macro_name u_part_nw -location [list 0 $north_y] -orientation R0
 place_macro -macro_name u_part_ne -location [list $east_x $north_y] -orientation R0

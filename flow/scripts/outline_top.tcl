@@ -10,8 +10,9 @@ set bank_height [expr {double([[$db findMaster fakeram_256x128] getHeight]) / $d
 # Two partitions and their channel side by side; two partitions and the
 # spine (corridor, bank row, corridor) on top of each other. The core is the
 # die, so both are rounded up to whole sites (0.054 um) and rows (0.27 um).
-# The east partitions start on the 0.048 um grid of their M5 pins.
-set east_x [expr {0.048 * ceil(($part_width + $::env(MUB_CHANNEL)) / 0.048 - 1e-6)}]
+# The east partitions start on the 0.048 um grid of their M5 pins, at the
+# last grid line that keeps the channel within MUB_CHANNEL.
+set east_x [expr {0.048 * floor(($part_width + $::env(MUB_CHANNEL)) / 0.048 + 1e-6)}]
 set width [expr {0.054 * ceil(($east_x + $part_width) / 0.054 - 1e-6)}]
 set spine [expr {$bank_height + 2 * $::env(MUB_CORRIDOR)}]
 set spine [expr {0.27 * ceil($spine / 0.27 - 1e-6)}]
