@@ -42,9 +42,11 @@ export MUB_PARITY_CELLS = $(MUB_SCRIPTS)/parity_cells.v
 
 # Floorplan
 # The AXI4 pins stand in the north channel on M3, M5 and M7, which needs
-# 12 um for 410 pins. The east partitions start on the next 0.048 um grid
-# line, so 11.98 gives a channel of 11.984 um.
-export MUB_CHANNEL = 11.98
+# 12 um for 410 pins. The channel is at most this wide: the east partitions
+# start on the last 0.048 um grid line within it, 11.96 um from the west
+# ones at a partition width of 223.0 um. Rounding up had given 12.008 um in
+# run top-outline, over the requirements' 12 um.
+export MUB_CHANNEL = 12
 
 # Corridors of 26 um instead of the first cut's 20. Over a bank only M6 runs
 # horizontally, and the cut over the west bank of the third pair carries
@@ -83,10 +85,10 @@ export MUB_SCRIPTS_DIR = $(MUB_SCRIPTS)
 
 # Clock tree
 # The bank SRAMs leave the net before the tree builder and join the register
-# tree after it. The partitions' clock pins stay on the macro tree, which
-# the builder runs early by the insertion delay in their Liberty views. The
-# constraints are read again before repair, since the port budgets follow
-# the tree.
+# tree after it. The spine's flops form one tree per region between the bank
+# pairs, under a trunk built by script that also feeds the partition pins
+# and the bus-stage gates. The constraints are read again before repair,
+# since the port budgets follow the tree.
 # The flow's timing summaries at each stage take minutes at this size; the
 # probes and sign-off give the figures instead.
 export SKIP_REPORT_METRICS = 1
@@ -97,6 +99,12 @@ export POST_CTS_TCL = $(MUB_SCRIPTS)/post_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+# Cell of the trunk, its taps and the region roots (cts_top.tcl)
+export MUB_CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+# The partitions' flops sit this far behind their clock pin (ps, SS and FF).
+export MUB_PART_CLOCK_LATENCY = 197 128
+# Scale on every layer's R and C for the tree balance on the trial route
+export MUB_CLOCK_WIRE_SCALE = 0.85
 
 # Min port delays take the fast corner's neighbour window, as sign-off does
 # where hold binds. With the slow window the flow bought hold buffers on the

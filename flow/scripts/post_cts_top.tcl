@@ -119,6 +119,52 @@ foreach {name old_net} $::sram_clock_pins {
   incr index
 }
 
+# Flops on branch nets
+# The builder hangs the odd flop on a net that feeds leaf buffers, a level
+# above the rest of its region, and such flops ran 20 to 30 ps early. Each
+# moves to the net of the nearest leaf buffer on its net.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_buffers {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    } elseif {[$output getNet] ne "NULL" && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      lappend leaf_buffers [$iterm getInst]
+    }
+  }
+  if {![llength $leaf_buffers]} {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+utl::info FLW 220 "Moved $moved flops from branch nets to leaf nets."
+
 # Partition clock nets apart
 # The router keeps clock nets on M4 to M7 only where no sink hangs on them,
 # and a partition's clock pin counts as one. A net that feeds a partition and
@@ -183,10 +229,135 @@ proc read_parasitics {file} {
   estimate_parasitics -global_routing
 }
 set spef ""
+
+# Clock wires lighter than the signal values
+# The layer values above were fitted to signal nets. On the tree of
+# top-outline, the trial route put the sinks' clock arrivals at SS 39 ps
+# later than the extraction of the routed tree at the median (22 to 55 ps
+# from p5 to p95). Its branch nets ran 14% longer than the routed ones and
+# its leaf nets 57% (medians), with 21% and 30% more wire capacitance. The
+# balance below reads every layer's R and C at MUB_CLOCK_WIRE_SCALE of its
+# value, and the values are set back after it. At 0.85 the same comparison
+# gave a median of 1 ps and -17 to +18 ps from p5 to p95. What is left
+# comes from branches whose trial route takes another path than the final.
+foreach {layer resistance capacitance} $::layer_rc {
+  set_layer_rc -layer $layer -resistance [expr {$resistance * $::env(MUB_CLOCK_WIRE_SCALE)}] \
+    -capacitance [expr {$capacitance * $::env(MUB_CLOCK_WIRE_SCALE)}]
+}
 estimate_parasitics -global_routing
+
+# Region roots, gates and partition pins to one arrival
+# Each region root, each bus-stage gate and each partition pin is a group,
+# judged by the mean late arrival at SS of the flops behind it, the
+# partition's flops at MUB_PART_CLOCK_LATENCY behind its pin. Every group
+# but the latest gets whole stages of delay ahead of its input, so that its
+# mean comes nearest the latest. The new nets are routed incrementally, so
+# that the leaf balance below sees them on the router's wires.
+proc late_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Register clock pins below a net, down through buffers and gates
+proc flops_below {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output eq "NULL"} {
+        lappend flops $iterm
+      } elseif {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+sta::find_timing
+lassign $::env(MUB_PART_CLOCK_LATENCY) part_latency
+lassign $::env(MUB_ECO_CLOCK_STEP) step_slow
+set groups {}
+foreach root $::region_roots {
+  lappend groups [$root findITerm A] 0 [flops_below [[$root findITerm Y] getNet]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend groups [$inst findITerm CLK] 0 [flops_below [[$inst findITerm GCLK] getNet]]
+  } elseif {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    set pin [$inst findITerm clk]
+    lappend groups $pin $part_latency [list $pin]
+  }
+}
+
+set means {}
+foreach {input offset flops} $groups {
+  set arrivals [lmap flop $flops {late_arrival $flop}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $offset}]
+  lappend means $mean
+  utl::info FLW 217 [format "%s: %d sinks, mean %.1f ps, %.1f to %.1f ps" \
+    [[$input getInst] getName] [llength $flops] $mean \
+    [expr {[tcl::mathfunc::min {*}$arrivals] + $offset}] [expr {[tcl::mathfunc::max {*}$arrivals] + $offset}]]
+}
+set latest [tcl::mathfunc::max {*}$means]
+
+global_route -start_incremental
+set master [[ord::get_db] findMaster $::env(MUB_ECO_CLOCK_BUFFER)]
+set added 0
+foreach {input offset flops} $groups mean $means {
+  set count [expr {int(round(($latest - $mean) / $step_slow))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name clkdelay_group_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set net [$input getNet]
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$input getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+utl::info FLW 218 "Put $added delay buffers ahead of region roots, gates and partition pins."
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock_top.tcl]
+global_route -end_incremental -allow_congestion
 read_parasitics $spef
 report_spread after [clock_sinks]
+
+# Budgets on the balanced tree
+# The port budgets count from the register nearest the mean arrival, picked
+# when the constraints are read. The first read came before the balance, on
+# the placement estimate, whose 72 ohm/um makes the trunk's 100 um nets far
+# slower than routed. The constraints are read again on the balanced tree's
+# estimate, so that the next stage, which routes the tree, keeps this pick.
+uplevel #0 {source $::env(MUB_SDC)}
+set_propagated_clock [all_clocks]
+foreach {layer resistance capacitance} $::layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 estimate_parasitics -placement
 
 # Bank SRAM hold

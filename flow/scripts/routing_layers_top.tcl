@@ -20,9 +20,19 @@ set_global_routing_layer_adjustment $::env(MUB_ROUTING_LAYERS) 0.25
 # and M5 a little low; resistance matched or was higher. With the values
 # below, the router's wires of that top read setup at SS within 0.1 ps of
 # the extraction, against 13 ps optimistic before (doc/plan.rst).
-set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.90E-01
-set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.80E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.96E-01
+# M2 to M4 keep the platform's values, and are listed for the clock tree
+# stage, which scales every layer for its clock estimate.
+set ::layer_rc {
+  M2 4.62311E-02 1.84542E-01
+  M3 3.63251E-02 1.53955E-01
+  M4 2.03083E-02 1.89434E-01
+  M5 1.93005E-02 1.90E-01
+  M6 1.18619E-02 1.80E-01
+  M7 1.25311E-02 1.96E-01
+}
+foreach {layer resistance capacitance} $::layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 
 # Dense buses pick up more coupling than any per-layer value gives. Slew is
 # repaired here with a margin, so that the bank read data and the partition
