@@ -135,3 +135,23 @@ slower than the routed extraction, and by different amounts on different
 branches, so the balance does not survive routing. The channels are 8 nm
 over the 12 um limit, because the outline rounds the east partitions' x up
 to the 0.048 um grid. Both need a new top from the floorplan on.
+
+A chain without the second round
+--------------------------------
+
+The same last repair was tried on the database of the first round
+(``5_4_eco1``), in a copy of the build, to see whether the second round is
+needed at all (4 threads in the repair session, 8 in its routing, on a
+shared machine, so no wall times are given)::
+
+    FIGURE last before: setup 8.4 ps, hold -10.4 ps at the slow corner and -16.9 ps at the fast one, 25 pins over the slew limit
+    FIGURE last drivers sized up 64, left 0
+    FIGURE last delay cells on hold misses 111, refused 0
+    FIGURE eco after: setup 7.9 ps, hold 4.4 ps at the slow corner and 1.4 ps at the fast one, 0 pins over the slew limit
+
+The router finished with 0 violations. The 111 buffers went in front of 39
+``u_part_sw`` inputs, 25 bus-stage, 20 AXI4 and 19 crossbar registers and
+a few others. This is the flow's extraction, not a sign-off run, and hold at
+FF ends 3.4 ps below the second round's result. The chain now runs one
+repair round, the skew step and the last repair, which saves one round of
+about 54 minutes.
