@@ -126,6 +126,32 @@ through a corridor register, so their ports share the top's scan budget.
 the partition's sign-off configuration as ``[[timing.port]]`` entries, which
 the sign-off tools hold the SDC to.
 
+Budgets in the four placements
+------------------------------
+
+``make handoff`` measures, for each placement, the outside delay that the
+top gives every partition port, counted from the partition's own mean clock
+arrival, and sets it against the table above. On the routed top of run
+``top-last`` the budgets are not held. The worst cases per corner are:
+
+=======  =========  ================================  ===========================
+corner   placement  port and check                    outside delay against budget
+=======  =========  ================================  ===========================
+SS       SW         ``pg_rel`` output, setup          427.6 ps against 400 ps
+SS       NE         ``rst_n`` input, hold             -13.9 ps against 20 ps
+FF       NE         ``rst_n`` input, hold             -28.6 ps against 20 ps
+FF       SW         ``mem_wdata[39]`` output, hold    -29.7 ps against -25 ps
+=======  =========  ================================  ===========================
+
+Flat timing across both levels still passes on every one of these paths
+(worst +4.3 ps of hold at FF), because the partition keeps more margin
+inside than its budget claims. The misses come from the clock tree. On that
+top the partitions' flops are clocked 23 to 50 ps later on average than the
+corridor registers that face them, where the budgets assume the same
+arrival. The table is in ``runs/top-last-handoff.rst``. It must be measured
+again on a top whose tree feeds the partition pins early by their own
+insertion.
+
 Clock arrival at the neighbours
 -------------------------------
 

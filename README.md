@@ -22,6 +22,13 @@ Both are in `signoff/pending`, and both need a new top from the floorplan
 on. The design is therefore not signed off to its requirements, and
 `make signoff` has not been run from a clean checkout at this outline.
 
+The flow at this commit is ahead of the signed-off databases: the channel is
+rounded down to 11.96 um, the top's clock tree is built as region trees
+under a scripted trunk, and the ECO chain drops its second round. These
+were tried on a floorplan, on trial routes of the tree stage and on a copy
+of the routed top (runs top-clock-trial and top-last), not yet in a full
+build, so the next `make signoff` rebuilds the top from the floorplan.
+
 ## Targets and results
 
 Partition figures come from its sign-off run on run part-outline (commit
@@ -103,16 +110,24 @@ scan shift simulation (`doc/scan.rst`).
   branch, so the balance does not survive routing (`runs/top-last.rst`).
 - The channels between the partitions are 12.008 um, 8 nm over the limit:
   the outline rounded the east partitions' x up to the 0.048 um grid.
-- Both need a new top from the floorplan on. `make signoff` from a clean
-  checkout has not run at this outline: the top alone spent 68 minutes in
-  global routing (47 in hold repair), 75 in detailed routing, two ECO rounds
-  of about 54 minutes, the last repair (55 minutes) and 38 minutes of
-  sign-off, which leaves no room in a six-hour run.
+- Both need a new top from the floorplan on, with the committed fixes.
+  The new tree spreads 62 to 69 ps at SS across both levels on trial routes,
+  with insertion 560 to 578 ps against 595, and has not been routed
+  (`runs/top-clock-trial.rst`).
+- `make signoff` from a clean checkout has not run at this outline. The
+  build of top-outline and top-last spent 68 minutes in global routing (47
+  in hold repair), 75 in detailed routing, two ECO rounds of about 54
+  minutes, the last repair (55 minutes) and 38 minutes of sign-off. The
+  committed chain drops one round, and the new tree needed 1,759 hold
+  buffers at global route instead of 3,238 on a trial.
+- The partition's port budgets are not held in all four placements on
+  run top-last, though flat timing passes on every boundary path
+  (`doc/budgets.rst`, Budgets in the four placements).
 - Margins are thinner than the project's aims of +10 ps setup at SS and
   +5 ps hold at FF: setup +6.8 ps, hold +3.9 ps at FF, flat hold +4.3 ps at
   FF, port registers 43.5 ps against 44.45.
 - The top's mutant check leaves control mutant 94 alive (flush commands one
   cycle early, which the interface allows); seven other survivors are shown
   unable to change an output (`runs/top-mutants.rst`).
-- Budgets per placement from a release run and release 1.0 wait for a
-  `make signoff` run from a clean checkout.
+- The hand-off (`make handoff`) ran on run top-last; release 1.0 waits for
+  a `make signoff` run from a clean checkout.
