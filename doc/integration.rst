@@ -9,10 +9,11 @@ the block must provide.
 Outline and pins
 ----------------
 
-The block is 458.03 x 304.56 um. NW and NE partitions (223.0 x 84.24 um
-each) lie along the north edge and SW and SE along the south edge, with an
-11.98 um channel between the two of a row, and the spine of 136.08 um runs
-between the rows. The pins are grouped by interface:
+The block is 458.03 x 304.56 um as signed off (run top-last). NW and NE
+partitions (223.0 x 84.24 um each) lie along the north edge and SW and SE
+along the south edge, with a 12.008 um channel between the two of a row,
+and the spine of 136.08 um runs between the rows. The flow now builds a
+11.96 um channel, and the next build will be 457.97 um wide. The pins are grouped by interface:
 
 ==========  ==========  ==================================================
 edge        layers      pins

@@ -372,9 +372,13 @@ horizontal. The south partitions are the same abstract mirrored about x (MX).
 Top
 ~~~
 
-The top is 458.03 x 304.56 um (139,497 um2), 1.504 times as wide as tall.
+The top is 457.97 x 304.56 um (139,480 um2), 1.504 times as wide as tall.
 NW and NE sit along the north edge, SW and SE along the south edge, with
-11.984 um channels between the two of a row (12 um at most). Two partitions
+11.96 um channels between the two of a row (12 um at most). The east
+partitions start on the last 0.048 um grid line within the channel. The
+databases of runs top-outline and top-last were built when the outline
+still rounded that line up, and have 12.008 um channels and a width of
+458.03 um. Two partitions
 of 223 um and the channel give the width, and two partitions of 84.24 um and
 the 136.08 um spine the height. The spine holds a north corridor of 26 um for
 the NW and NE interface registers, a row of 84 um with the eight 256x128

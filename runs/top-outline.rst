@@ -11,8 +11,12 @@ build folder, 8 threads (12 in detailed routing).
 Outline
 -------
 
-Two partitions and the 11.984 um channel give the width, two partitions and
-the 136.08 um spine the height::
+Two partitions and the channel give the width, two partitions and the
+136.08 um spine the height. The channel came out at 12.008 um, over the
+12 um limit, because the outline rounded the east partitions' x up to the
+0.048 um grid; this record first gave it as 11.984 um, the figure of the
+previous partition width (``make check-floorplan-figures``, run
+``top-last``)::
 
     Top outline: partition 223.000 x 84.240 um, spine 136.1 um, die 0 0 458.028 304.560
 
