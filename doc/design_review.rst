@@ -146,7 +146,7 @@ marked open are listed in the README with their figures.
      - Closure rested on six ECO rounds after detailed routing: setup -110 ps at SS and 347 slew pins on the routed wires, the tree balanced only after routing.
      - high
      - The global route's wire capacitance follows sign-off's extraction (M5, M6, M7), slew is repaired at global route with a 16% margin, the bank registers stand beside their bank's pins, and the tree is built on realistic clock wires and balanced on the router's wires before repair.
-     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels 166.1 ps at SS after routing (run top-last, open), because the tree stage's trial global route misjudges its branches
+     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels 166.1 ps at SS after routing (run top-last, open), because the tree stage's trial global route misjudges its branches; the committed region trees under a scripted trunk spread 62 to 69 ps on calibrated trial routes and are not routed yet (run top-clock-trial)
    * - C5
      - Margins were thin: top setup +0.75 ps at SS, hold +5.1 ps at FF, flat hold +1.4 ps, port registers 42.4 of 44.45 ps.
      - medium
@@ -155,8 +155,8 @@ marked open are listed in the README with their figures.
    * - C6
      - make signoff took longer than a working session.
      - medium
-     - open. The partition's sign-off now runs beside the top's build, the top routes on 12 threads and every step's wall time is recorded; the top took 68 min in global route, 75 min in detailed route and 54 min for each ECO round.
-     - runs/stage_times.csv (part-outline, top-outline)
+     - open. The partition's sign-off now runs beside the top's build, the top routes on 12 threads and every step's wall time is recorded; the top took 68 min in global route, 75 min in detailed route and 54 min for each ECO round. The chain now runs one repair round and the last repair instead of two rounds, and the new tree needed 1,759 hold buffers at global route instead of 3,238 on a trial.
+     - runs/stage_times.csv (part-outline, top-outline, top-last); runs top-last and top-clock-trial
    * - C7
      - Nine of the top's mutants survived with no record of them.
      - medium
