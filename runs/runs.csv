@@ -28,3 +28,4 @@ top-outline,grt,-0.062,-0.077,-0.054,0,,
 top-outline,route,-0.012,,-0.054,0,0,
 top-outline,eco,0.008,,-0.016,,,
 top-last,signoff,0.007,0.000,0.004,0,0,7185
+top-clock-trial,grt,-0.023,,-0.017,0,,

@@ -48,3 +48,14 @@ top-last,mub_top,5_5_route_route,34.39,295.99,12
 top-last,mub_top,6_1_fill,0.25,0.25,8
 top-last,mub_top,6_1_merge,0.34,0.34,8
 top-last,mub_top,6_report,10.56,10.81,8
+top-clock-trial,mub_top,2_1_floorplan,0.36,0.41,8
+top-clock-trial,mub_top,2_2_floorplan_macro,0.30,0.27,8
+top-clock-trial,mub_top,2_3_floorplan_tapcell,0.29,0.27,8
+top-clock-trial,mub_top,2_4_floorplan_pdn,0.34,0.32,8
+top-clock-trial,mub_top,3_1_place_gp_skip_io,0.28,0.26,8
+top-clock-trial,mub_top,3_2_place_iop,0.30,0.29,8
+top-clock-trial,mub_top,3_3_place_gp,6.28,13.10,8
+top-clock-trial,mub_top,3_4_place_resized,5.26,14.07,8
+top-clock-trial,mub_top,3_5_place_dp,0.85,0.84,8
+top-clock-trial,mub_top,4_1_cts,5.64,8.56,8
+top-clock-trial,mub_top,5_1_grt,39.74,61.75,8

@@ -79,3 +79,25 @@ Open
   wires of the global route stage 3 endpoints missed, all on ``scan_out``
   (-43.2 ps), before the later repairs.
 * TT was not judged.
+
+The committed flow through global route
+---------------------------------------
+
+The flow as committed (channel rounding, this tree, commit ``90c8802``)
+rebuilt the top from the floorplan through global route in a scratch build
+folder, 8 threads, beside the CI run. The floorplan gave 11.96 um channels.
+The tree stage placed the five roots and the trunk at y = 207.3 um, padded
+the groups with 18 delay buffers and read, on its calibrated trial route::
+
+    FIGURE eco clock after: spine sinks slow 518.8 to 574.7 ps (55.9), fast 298.2 to 336.7 ps (38.5), partition pins slow/fast u_part_ne 363.9/210.3, u_part_nw 369.8/215.1, u_part_se 374.9/224.8, u_part_sw 352.9/214.0
+
+With the partitions' flops 197 ps (SS) and 128 ps (FF) behind their pins,
+all sinks of both levels fall within 518.8 to 574.7 ps at SS and 298.2 to
+352.8 ps at FF, about 56 ps each. Global route had no overflow. It found 10
+setup endpoints and left one at -23.0 ps (``scan_out[0]``), and 1,095 hold
+endpoints instead of 1,850. Its hold repair stopped with RSZ-0064 at
+-17.4 ps on a few scan inputs (``u_cache/rank_q[7][2]`` SI), for the ECO to
+take. Hold cells in the database came to 2,834 (238.7 um2) against 4,304 on
+``top-outline`` at the same stage. The stage took 39.7 minutes against
+68.3, and the tree stage 5.6 minutes. Detailed routing did not run, so the
+tree's skew on routed wires is still unmeasured.

@@ -112,8 +112,11 @@ scan shift simulation (`doc/scan.rst`).
   the outline rounded the east partitions' x up to the 0.048 um grid.
 - Both need a new top from the floorplan on, with the committed fixes.
   The new tree spreads 62 to 69 ps at SS across both levels on trial routes,
-  with insertion 560 to 578 ps against 595, and has not been routed
-  (`runs/top-clock-trial.rst`).
+  with insertion 560 to 578 ps against 595. The committed flow rebuilt the
+  top through global route in a scratch build: 11.96 um channels, all sinks
+  within 518.8 to 574.7 ps at SS at the tree stage, no overflow, and 1,095
+  hold endpoints instead of 1,850 (`runs/top-clock-trial.rst`). Detailed
+  routing has not run on it, so its skew on routed wires is unmeasured.
 - `make signoff` from a clean checkout has not run at this outline. The
   build of top-outline and top-last spent 68 minutes in global routing (47
   in hold repair), 75 in detailed routing, two ECO rounds of about 54
