@@ -203,8 +203,9 @@ reset logic and X propagation of the gates, not timing.
 Cell mix
 ~~~~~~~~
 
-Hold buffers are the instances that hold repair names ``hold<N>`` (the leaf
-name under any module path) and every HB delay cell. Their share is of
+Hold buffers are the instances that hold repair names ``hold<N>`` and the
+top's last repair names ``eco_last_hold_<N>_`` (the leaf name under any
+module path), and every HB delay cell. Their share is of
 standard-cell area, without taps, fill, decap and macros. The SLVT share is
 the count of cells whose master ends in ``_ASAP7_75t_SL`` over all standard
 cells. Each level is measured on its own database. Both shares are ratios of
