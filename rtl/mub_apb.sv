@@ -6,8 +6,14 @@
 // captures the read data and raises an acknowledge, which returns through
 // another synchronizer and completes the transfer with apb_pready. Both sides
 // then lower their signals in turn before the next access may start.
+//
+// presetn and rst_n each clear the request at once, also while pclk is
+// stopped, and hold it cleared until two pclk edges after both are high, so
+// the clk side only ever sees a request that the pclk side made after both
+// resets. An access that a master still holds after rst_n is requested again.
 module mub_apb (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst,
   input  logic        pclk,
   input  logic        presetn,
@@ -67,6 +73,21 @@ module mub_apb (
 
   assign preset = scan_mode ? ~presetn : preset_sync;
 
+  // request clear, asserted by either reset pin
+  logic request_clear_n;
+  logic request_clear_sync;
+  logic request_clear;
+
+  assign request_clear_n = presetn & rst_n;
+
+  mub_rst_sync_clear u_request_clear_sync (
+    .clk         (pclk),
+    .rst_n_async (request_clear_n),
+    .rst_clear   (request_clear_sync)
+  );
+
+  assign request_clear = scan_mode ? ~request_clear_n : request_clear_sync;
+
   // pclk side
   logic        acknowledge;
   logic        acknowledge_pclk;
@@ -90,19 +111,23 @@ module mub_apb (
   assign start  = apb_psel & ~request & ~apb_pready & ~acknowledge_pclk;
   assign finish = request & acknowledge_pclk & apb_psel & apb_penable;
 
+  always_ff @(posedge pclk or posedge request_clear) begin
+    if (request_clear)
+      request <= 1'b0;
+    else if (start)
+      request <= 1'b1;
+    else if (finish)
+      request <= 1'b0;
+  end
+
   always_ff @(posedge pclk) begin
     if (preset) begin
-      request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
       apb_pready  <= finish;
       apb_pslverr <= finish ? response_error : 1'b0;
-      if (start)
-        request <= 1'b1;
-      else if (finish)
-        request <= 1'b0;
       if (finish)
         apb_prdata <= response_data;
     end
@@ -129,16 +154,19 @@ module mub_apb (
   logic [31:0] read_data;
   logic        read_error;
 
-  mub_sync u_request_sync (
+  // Cleared straight from the pins, so that no access is performed while
+  // either is low; the request is still held cleared on release.
+  mub_sync_clear u_request_sync (
     .clk      (clk),
+    .clear    (~request_clear_n),
     .async_in (request),
     .sync_out (request_clk)
   );
 
-  // rst_n can drop the acknowledge while the pclk side is about to sample the
-  // read data under it. The first access after reset waits 15 clk cycles
-  // (over two pclk periods), so the repeated access cannot change
-  // response_data while that sample may still be taken.
+  // The first access after reset waits 15 clk cycles. rst_n clears the
+  // request at once, so the pclk side takes no acknowledge that the reset
+  // dropped, and the wait keeps response_data still for over two pclk
+  // periods besides.
   assign settled = settle_count == 4'd15;
   assign perform = request_clk & ~acknowledge & settled;
 

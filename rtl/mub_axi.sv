@@ -9,6 +9,9 @@ module mub_axi #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  // Asynchronous clear of the AR, AW and W valids while rst_n is low, as AXI
+  // requires of a master in reset; released while rst still holds them
+  input  logic               valid_clear,
 
   // MAP_BASE[39:12] from the register file
   input  logic [27:0]        map_base,
@@ -127,22 +130,32 @@ module mub_axi #(
   // Read address channel
   logic [2:0]  fetch_bank_q;
   logic [17:0] fetch_seg_q;
+  logic        arvalid_n_q;
   logic        arvalid_q;
   logic [39:0] araddr_q;
   logic [3:0]  arid_q;
   logic        ar_event_q;
 
+  // The valids are held inverted, so that the inverted output of the kit's
+  // only flop with an asynchronous set drives the port.
+  always_ff @(posedge clk or posedge valid_clear) begin
+    if (valid_clear)
+      arvalid_n_q <= 1'b1;
+    else if (rst)
+      arvalid_n_q <= 1'b1;
+    else if (fetch_take)
+      arvalid_n_q <= 1'b0;
+    else if (m_axi_arready)
+      arvalid_n_q <= 1'b1;
+  end
+
+  assign arvalid_q = ~arvalid_n_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      arvalid_q  <= 1'b0;
+    if (rst)
       ar_event_q <= 1'b0;
-    end else begin
+    else
       ar_event_q <= arvalid_q & m_axi_arready;
-      if (fetch_take)
-        arvalid_q <= 1'b1;
-      else if (m_axi_arready)
-        arvalid_q <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -162,18 +175,19 @@ module mub_axi #(
   // Read data channel
   // R beats are registered as they arrive and written into the bank from
   // that register in the next cycle, so rready needs no look at the bank
-  // port. Accepted beats and written beats are counted apart.
+  // port. Accepted beats and written beats are counted apart. An error
+  // response acts at its handshake.
   logic         rready_q;
   logic [7:0]   accepted_q;
   logic         beat_valid_q;
   logic [127:0] beat_data_q;
-  logic [1:0]   beat_resp_q;
   logic [7:0]   beat_q;
   logic         accept;
   logic         beat_take;
   logic         beat_error;
 
-  assign accept = m_axi_rvalid & rready_q;
+  assign accept     = m_axi_rvalid & rready_q;
+  assign beat_error = accept & m_axi_rresp[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,11 +211,9 @@ module mub_axi #(
 
   always_ff @(posedge clk) begin
     beat_data_q <= m_axi_rdata;
-    beat_resp_q <= m_axi_rresp;
   end
 
-  assign beat_take  = beat_valid_q;
-  assign beat_error = beat_valid_q & beat_resp_q[1];
+  assign beat_take = beat_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -217,22 +229,30 @@ module mub_axi #(
   // Write address channel
   logic [2:0]  wb_bank_q;
   logic [17:0] wb_seg_q;
+  logic        awvalid_n_q;
   logic        awvalid_q;
   logic [39:0] awaddr_q;
   logic [3:0]  awid_q;
   logic        aw_event_q;
 
+  always_ff @(posedge clk or posedge valid_clear) begin
+    if (valid_clear)
+      awvalid_n_q <= 1'b1;
+    else if (rst)
+      awvalid_n_q <= 1'b1;
+    else if (wb_take)
+      awvalid_n_q <= 1'b0;
+    else if (m_axi_awready)
+      awvalid_n_q <= 1'b1;
+  end
+
+  assign awvalid_q = ~awvalid_n_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      awvalid_q  <= 1'b0;
+    if (rst)
       aw_event_q <= 1'b0;
-    end else begin
+    else
       aw_event_q <= awvalid_q & m_axi_awready;
-      if (wb_take)
-        awvalid_q <= 1'b1;
-      else if (m_axi_awready)
-        awvalid_q <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -378,6 +398,7 @@ module mub_axi #(
   // A skid register behind the W output register takes a beat when wready is
   // low, so the buffer pop depends on registers only and wready drives just
   // the two output registers. This keeps the port's input budget.
+  logic         wvalid_n_q;
   logic         wvalid_q;
   logic [127:0] wdata_q;
   logic         wlast_q;
@@ -401,14 +422,23 @@ module mub_axi #(
       w_beat_q <= w_beat_q + 8'd1;
   end
 
+  always_ff @(posedge clk or posedge valid_clear) begin
+    if (valid_clear)
+      wvalid_n_q <= 1'b1;
+    else if (rst)
+      wvalid_n_q <= 1'b1;
+    else if (!wvalid_q || w_take)
+      wvalid_n_q <= ~(skid_valid_q | buffer_pop);
+  end
+
+  assign wvalid_q = ~wvalid_n_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wvalid_q     <= 1'b0;
       wlast_q      <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q  <= 1'b0;
     end else if (!wvalid_q || w_take) begin
-      wvalid_q     <= skid_valid_q | buffer_pop;
       wlast_q      <= skid_valid_q ? skid_last_q : (buffer_pop & pop_last);
       skid_valid_q <= 1'b0;
     end else if (buffer_pop) begin
@@ -458,8 +488,9 @@ module mub_axi #(
   assign wb_done      = wb_done_q;
 
   // Error capture
-  // The first error response is kept. Bursts already issued run to their end,
-  // and only then is the error reported.
+  // The first error response is kept, each taken at its handshake; of an R
+  // and a B error at one edge the fetch's is kept. Bursts already issued run
+  // to their end, and only then is the error reported.
   logic [17:0] error_seg_q;
   logic [1:0]  error_resp_q;
   logic        error_write_q;
@@ -475,7 +506,7 @@ module mub_axi #(
       if (!halt_q && beat_error) begin
         halt_q        <= 1'b1;
         error_seg_q   <= fetch_seg_q;
-        error_resp_q  <= beat_resp_q;
+        error_resp_q  <= m_axi_rresp;
         error_write_q <= 1'b0;
       end else if (!halt_q && response_error) begin
         halt_q        <= 1'b1;

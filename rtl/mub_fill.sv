@@ -64,7 +64,7 @@ module mub_fill #(
   logic             pop;
   logic             close_now;
 
-  assign close_now = open & (batch_length != 10'd0) & ((batch_length == BATCH_RECORDS) | (flush_request & queue_empty) | ((timeout_q != 16'd0) & (idle_cycles == timeout_q)));
+  assign close_now = open & (batch_length != 10'd0) & ((batch_length == BATCH_RECORDS) | (flush_request & queue_empty) | ((timeout_q != 16'd0) & (idle_cycles >= timeout_q)));
   assign pop = open & (queue_count != 4'd0) & (batch_length != BATCH_RECORDS) & ~close_now;
   assign queue_empty = (queue_count == 4'd0) & ~in_valid_q;
 

@@ -124,6 +124,21 @@ module mub_top (
     reset_port <= reset_top;
   end
 
+  // AXI requires a master to hold ARVALID, AWVALID and WVALID low in reset,
+  // so a synchronizer with asynchronous assertion clears those registers as
+  // soon as rst_n falls. It releases them two edges after rst_n rises, while
+  // reset_port still holds them. In scan mode the pin controls the clear.
+  logic axi_valid_clear_sync;
+  logic axi_valid_clear;
+
+  mub_rst_sync_clear u_axi_valid_clear_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_clear   (axi_valid_clear_sync)
+  );
+
+  assign axi_valid_clear = scan_mode ? ~rst_n : axi_valid_clear_sync;
+
   // unit stage, level with the partition's input register
   logic reset_ingress;
   logic reset_xbar;
@@ -470,6 +485,7 @@ module mub_top (
   mub_axi u_axi (
     .clk           (clk),
     .rst           (reset_port),
+    .valid_clear   (axi_valid_clear),
     .map_base      (map_base),
     .fetch_valid   (fetch_valid),
     .fetch_ready   (fetch_ready),
@@ -531,6 +547,7 @@ module mub_top (
   // APB port and registers
   mub_apb u_apb (
     .clk                (clk),
+    .rst_n              (rst_n),
     .rst                (reset_apb),
     .pclk               (pclk),
     .presetn            (presetn),

@@ -28,6 +28,17 @@ ASPECT_TOLERANCE = 0.05
 
 CHANNEL_MAX_UM = 12.0
 CHAINS = {"mub_part": 2, "mub_top": 9}
+# Flops with an asynchronous set or reset have no scan twin in the kit. The
+# top clears the AXI valids and the APB request with them, through their
+# synchronizers (2 + 3 + 2 + 1 + 2); each such flop must be one of these.
+ASYNCHRONOUS_FLOPS = {
+    "mub_part": [],
+    "mub_top": ["u_axi_valid_clear_sync.stage1_n", "u_axi_valid_clear_sync.stage2_n",
+                "u_axi.arvalid_n_q", "u_axi.awvalid_n_q", "u_axi.wvalid_n_q",
+                "u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n",
+                "u_apb.request",
+                "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.stage2"],
+}
 KEEPOUT_MIN_UM = 1.0
 MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -271,12 +282,22 @@ def main():
 
     # scan flops
     flops = [inst for inst in instances if is_flop(inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFF")]
+    asynchronous = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")]
+    plain = [inst.getName() for inst in flops
+             if inst.getMaster().getName().startswith("DFF") and inst.getName() not in asynchronous]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     floating = [inst.getName() for inst in scan
                 if inst.findITerm("SE").getNet() is None or inst.findITerm("SI").getNet() is None]
     report.item("scan flops", bool(scan) and not plain and not floating,
                 f"{len(scan)} scan flops, {len(plain)} plain, {len(floating)} with SE or SI open")
+    expected = ASYNCHRONOUS_FLOPS[args.level]
+    plain_name = lambda name: name.replace("\\", "").replace("/", ".")
+    unexpected = [name for name in asynchronous if plain_name(name) not in expected]
+    absent = [name for name in expected if name not in {plain_name(other) for other in asynchronous}]
+    report.item("flops outside the chains", not unexpected and not absent,
+                f"{len(asynchronous)} with an asynchronous set or reset (want {len(expected)})"
+                + (f"; unexpected {unexpected[:4]}" if unexpected else "")
+                + (f"; missing {absent[:4]}" if absent else ""))
 
     # scan chains, as the stitch wrote them beside the database
     own_loop = [inst.getName() for inst in scan

@@ -36,13 +36,21 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
+# The kit's flop with an asynchronous set and reset (DFFASRHQN) has no scan
+# twin. The RTL uses it only where a register must stop before the clock has
+# sampled a reset pin; such flops stay out of the chains and are counted.
 set remaining 0
+set asynchronous 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQN} $master]} {
+    incr asynchronous
+  } elseif {[regexp {^DFF} $master]} {
     incr remaining
   }
 }
-puts "Scan: $replaced flops replaced, $remaining plain flops left"
+puts "Scan: $replaced flops replaced, $remaining plain flops left,\
+  $asynchronous flops with an asynchronous set or reset left out of the chains"
 if {$remaining > 0} {
   utl::error FLW 104 "$remaining flops have no scan twin."
 }

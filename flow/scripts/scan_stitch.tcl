@@ -254,7 +254,7 @@ set flops {}
 set domain_of [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master]} {
+  if {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master]} {
     utl::error FLW 141 "[$inst getName] is still a plain flop; scan_replace.tcl must run first."
   }
   if {![regexp {^SDF([HL])} $master -> edge]} {
