@@ -155,7 +155,7 @@ between the west and east partitions in the top's database. The script also
 checks that each partition's footprint in the top equals the partition's
 die, so that the two databases belong together, and that the north partitions
 stand in R0 and the south ones in MX. The utilization bar is 54% with the same
-tolerance of 2 points as the placement check in CI. Cells grow until routing,
+tolerance of 0.5 points as the placement check in CI. Cells grow until routing,
 so the figure is judged on the routed partition.
 
 Reset simulation

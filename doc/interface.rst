@@ -22,7 +22,7 @@ ppa        31:0     physical page address
 =========  =======  ==========================================================
 
 A segment is the 1,024 entries of one 4 KB map page. The page of segment ``s``
-lives at ``MAP_BASE + s * 4096``. Entry ``e`` is lane ``e % 4`` (bits
+lives at ``MAP_BASE + s * 4096``, modulo 2^40. Entry ``e`` is lane ``e % 4`` (bits
 ``32*lane+31 : 32*lane``) of 128-bit word ``e / 4``, which is beat ``e / 4`` of
 the page's AXI burst and bytes ``4e`` to ``4e+3`` of the page in little-endian
 order. A record with ``valid = 1`` writes its PPA into the entry; one with
@@ -137,8 +137,11 @@ AXI4 master
 Each page moves as one INCR burst of 256 beats of 16 bytes. ``m_axi_awid``
 and ``m_axi_arid`` carry the bank index. ``m_axi_rready`` is high from the
 fetch's AR until its 256th beat and ``m_axi_bready`` from the write-back's AW
-until its B response. With ``m_axi_wready`` held high a write-back sends 256
-beats in 256 cycles. MAP_BASE is sampled when the burst is set up. At most one read
+until its B response. With ``m_axi_wready`` held high and no fetch streaming
+in, a write-back sends 256 beats in 256 cycles. Fetch beats take the engine's
+bank port first. The next fetch's AR is presented only after the previous
+fetch's 256th R beat has been taken. MAP_BASE is sampled when the burst is set
+up. At most one read
 burst (a fetch) and one write burst (a write-back) are open at a time. The
 master keeps AXI's handshake rules: a valid stays high with its payload
 unchanged until taken. ``m_axi_wvalid`` may rise before or after the AW
@@ -154,7 +157,8 @@ AXI errors. A response of 2 or 3 on R or B stops new bursts and holds
 ``upd_ready`` at 0. The master first completes every burst already issued (it
 takes all R beats and B responses outstanding and sends every W beat it owes),
 then sets ``AXI_ERR_INFO`` and ``IRQ_STATUS.AXI``. The first error is
-kept, and if R and B errors arrive in one cycle the fetch's is kept. A fetch
+kept, and if R and B errors arrive in one cycle the fetch's is kept. No AR or
+AW rises after the edge that takes the error response. A fetch
 that ends after an error is never granted. Page data after an error is
 undefined. Only ``rst_n`` recovers.
 
@@ -163,15 +167,17 @@ APB port
 
 APB3 on ``pclk``. Every access goes to the clk domain by a four-phase
 request and acknowledge handshake through two-flop synchronizers, so
-``apb_pready`` stays 0 for several ``pclk`` cycles (about four, more while
-the clk domain is in reset). Reads return the register's value at the time the
-clk domain performs the access. Unmapped addresses return 0 with
+``apb_pready`` stays 0 for several ``pclk`` cycles. Reads return the
+register's value at the time the clk domain performs the access. Unmapped addresses return 0 with
 ``apb_pslverr = 1`` and change nothing. ``apb_irq`` is the OR of the bits of
 ``IRQ_STATUS`` that are set, carried to pclk by a two-flop synchronizer.
 
-``apb_pready`` rises about four to five pclk cycles after the setup phase.
-``apb_pslverr`` is 0 outside the completing cycle, and ``apb_prdata`` holds the
-last value read. A write to a read-only register is ignored without an error,
+``apb_pready`` rises four or five pclk cycles after the setup phase. An
+access made while the clk domain is in reset completes within six pclk cycles
+after the 15-cycle guard (see Resets). ``apb_pslverr`` is 0 outside the
+completing cycle. ``apb_prdata`` changes only in the completing cycle of an
+access, to the register's value at the access (for a write, its value before
+the write). A write to a read-only register is ignored without an error,
 and CMD reads 0.
 
 Registers
@@ -204,11 +210,14 @@ offset  name          access  reset        fields
 0x3C    WRITEBACKS    RO      0            write-backs issued (AW transfers)
 ======  ============  ======  ===========  =============================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
+
 STATUS.AXI_ERR and IRQ_STATUS.AXI come from one sticky flag, which the AXI
 master sets once every open burst has ended; AXI_ERR_INFO reads 0 until then.
 STATUS.IDLE lags by one cycle and means that ingress is empty with every credit
 home, every partition is idle, no page is dirty and no burst is open.
-PERR_INDEX is the value of UPDATES when the bad record is rejected.
+PERR_INDEX is the value of UPDATES when the bad record is rejected. A bit of
+IRQ_STATUS that is set in the cycle in which a write of 1 clears it stays set.
 
 Counters are 32 bits and wrap. MAP_BASE must be written before the first miss
 and again after every ``rst_n``. A write to MAP_BASE while pages are cached
@@ -217,16 +226,21 @@ moves where later bursts go; it is meant for set-up only.
 Flush
 ~~~~~
 
-Writing CMD.FLUSH makes the flush a barrier. ``upd_ready`` falls about three
-edges after the clk domain performs the write, every record
-already taken is closed into a batch, sorted and merged, every dirty page is
-written back, and the flush ends when the last B response has arrived. Then
-FLUSH_BUSY falls, FLUSH_DONE is set and ``upd_ready`` rises again. Pages stay
-cached and clean. A flush with nothing to do ends after a few cycles. A write of
-CMD.FLUSH during a flush is ignored. While the partitions drain, the cache
-still serves their misses with evictions and write-backs. After an AXI error,
-hits are still granted, but a pending miss and any flush wait for ``rst_n``, so
-FLUSH_BUSY stays set.
+Writing CMD.FLUSH makes the flush a barrier. ``upd_ready`` is 0 from the
+third edge after the clk domain performs the write, which is before
+``apb_pready`` of that write rises. Every record already taken is closed into
+a batch, sorted and merged, every dirty page is written back, and the flush
+ends when the last B response has arrived. Then FLUSH_BUSY falls, FLUSH_DONE
+is set and ``upd_ready`` rises again. Pages stay cached and clean. A flush
+with nothing to do sets FLUSH_DONE 20 clk cycles after the write is
+performed. A write of CMD.FLUSH during a flush is ignored. While the
+partitions drain, the cache still serves their misses with evictions and
+write-backs.
+
+After an AXI error, hits are still granted, but a pending miss waits for
+``rst_n``. A flush whose last B carries the error still ends, with FLUSH_DONE
+and IRQ_STATUS.AXI both set. Any other flush after an error waits for
+``rst_n``, so FLUSH_BUSY stays set.
 
 Cache behaviour seen from outside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,25 +263,30 @@ Resets
 reset     clears                                  minimum       ports stop
 ========  ======================================  ============  ==================
 rst_n     every clk register but the bus stages,  8 clk cycles  see below
-          with all records, pages and bursts
-presetn   the APB slave on pclk                   4 pclk        at once (reset
-                                                  cycles        is synchronized)
+          with all records, pages and bursts,
+          and the APB request
+presetn   the APB slave on pclk                   4 pclk        at pclk edge
+                                                  cycles        ``m + 2``
 ========  ======================================  ============  ==================
 
 ``rst_n`` is sampled by a two-flop synchronizer and carried, as a synchronous
 reset, through pipelines of equal depth to the top's registers and to each
 partition, so every clk register enters and leaves reset on the same edge.
-Take ``k`` as the edge that first samples ``rst_n`` low and ``j`` as the edge
-that first samples it high again.
+Only ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are also cleared
+asynchronously, as AXI requires of a master in reset. They are 0 as soon as
+``rst_n`` is low and stay 0 until the first transfer after it. Take ``k`` as
+the edge that first samples ``rst_n`` low and ``j`` as the edge that first
+samples it high again.
 
 =====================================================  ===================
 event                                                  edge
 =====================================================  ===================
+m_axi_arvalid, m_axi_awvalid, m_axi_wvalid 0           when ``rst_n`` falls
 synchronizer flops                                     ``k``, ``k + 1``
 top reset stage                                        ``k + 2``
 corridor stage of each partition and its top twin      ``k + 3``
 partition input register and the top's unit stage      ``k + 4``
-upd_ready, m_axi_*valid, m_axi_bready, m_axi_rready 0  after ``k + 4``
+upd_ready, m_axi_bready, m_axi_rready 0                after ``k + 4``
 every clk register takes its reset value               ``k + 5`` to ``j + 4``
 upd_ready may rise                                     after ``j + 4``
 first transfer, first edge of normal operation         ``j + 5``
@@ -276,24 +295,34 @@ first transfer, first edge of normal operation         ``j + 5``
 The last record that can be taken before the reset is taken at edge ``k + 4``,
 and it is lost with every other record, page and burst. The AXI fabric must be
 reset with ``rst_n``, as AXI requires of ARESETn. In ``scan_mode`` a mux
-bypasses both reset synchronizers, so the reset pins control the resets in
+bypasses the reset synchronizers, so the reset pins control the resets in
 test.
 
-After ``rst_n`` the first APB access is performed 15 clk cycles after the clk
-domain leaves reset. This keeps read data stable while the pclk side may still
-sample it under an acknowledge that the reset dropped, and it relies on pclk
-being no faster than 5 ns. ``presetn`` sampled low at pclk edge ``m`` resets
-the pclk registers at edge ``m + 2``.
+Either reset pin clears the APB request at once, also while ``pclk`` is
+stopped, and holds it cleared until the second ``pclk`` edge that samples both
+pins high. The clk side's copy of the request is cleared at once by either
+pin too. No access is therefore performed while either pin is low, and none
+that the APB master did not make after both were last released. The resets
+need no order at power-up.
 
-``rst_n`` alone leaves the APB slave running. An APB access made while the clk
-domain is in reset waits with ``apb_pready = 0`` until it leaves reset, and is
-then performed on the reset registers. An access whose acknowledge was lost to
-the reset is performed a second time; every register write is idempotent, and
-a second CMD.FLUSH lands on an idle block.
+After ``rst_n`` the first APB access is performed 15 clk cycles after the clk
+domain leaves reset. Because ``rst_n`` clears the request at once, the pclk
+side takes no acknowledge after ``rst_n`` falls, and the read data it samples
+never changes under it. ``presetn`` sampled low at pclk edge ``m`` resets the
+other pclk registers at edge ``m + 2``. ``apb_irq`` is not reset by
+``presetn`` and keeps following IRQ_STATUS.
+
+``rst_n`` alone leaves the pclk side of the APB slave running. An access that
+the master holds across ``rst_n``, or makes while the clk domain is in reset,
+is requested again once the request clear is released, waits with
+``apb_pready = 0``, and is performed on the reset registers once the clk
+domain leaves reset. An access that was performed but not completed before
+``rst_n`` is therefore performed a second time. Every register write is
+idempotent, and a second CMD.FLUSH lands on an idle block.
 
 ``presetn`` alone clears the APB request and the pclk side of the handshake.
-The clk side then finishes any access it had started and returns to idle; the
-next access waits until the acknowledge has fallen.
+The clk side performs nothing more, lowers its acknowledge and returns to
+idle. The next access waits until the acknowledge has fallen.
 
 Partition ports (``mub_part``)
 ------------------------------
@@ -329,6 +358,11 @@ sts_flushed      out    1      level: all records held when cfg_flush rose are m
 sts_idle         out    1      level: no record held, no page owned
 sts_batch        out    1      pulse: a batch closed
 ===============  =====  =====  ====================================================
+
+Reset. While ``rst_n`` is low, ``in_credit``, ``pg_req``, ``pg_rel``,
+``mem_req``, ``sts_batch`` and ``sts_flushed`` are 0 from the third edge that
+samples it low. ``in_valid`` is taken from the second edge that samples
+``rst_n`` high.
 
 Ingress hop. The top sends a record with ``in_valid`` only while it holds a
 credit for the partition. Each partition starts with 8 credits, holds up to 8
@@ -366,9 +400,13 @@ status only and never ends a flush.
 Batches. A batch closes at 512 records, when ``cfg_timeout`` cycles pass with
 no new record and the batch is not empty, or on a flush. The idle counter
 clears whenever a record enters the fill buffer, and ``cfg_timeout`` is
-sampled every cycle, so a change applies at once. An empty batch never closes,
-and ``sts_batch`` pulses once for every batch that does. Batches are merged one
-at a time in the order they closed.
+sampled every cycle, so a change applies at once. A value set or lowered
+below the idle time already passed closes the batch at once. An empty
+batch never closes, and ``sts_batch`` pulses once for every batch that does.
+A timeout close pulses ``sts_batch`` ``cfg_timeout + 2`` edges after the
+``in_credit`` pulse of the batch's last record. A record belongs to the batch
+that is open when its ``in_credit`` pulses. Batches are merged one at a time in
+the order they closed.
 
 The merge takes one page grant per segment per batch. It releases the page at
 the end of each segment and at the end of the batch, even when the next batch
@@ -379,7 +417,7 @@ and ``mem_wdata`` is undefined on reads. There is no read tag, so a return at
 any edge other than the sixth corrupts the page.
 
 ``sts_flushed`` rises two edges after nothing is held and the page is released,
-and falls two edges after ``cfg_flush`` falls. An empty partition answers a
-flush in about three cycles. A flush closes the partial batch only once the
+and falls two edges after ``cfg_flush`` falls. An empty partition raises
+``sts_flushed`` two edges after the edge that samples ``cfg_flush`` high. A flush closes the partial batch only once the
 input queue is empty. ``sts_idle`` is 0 in reset and for a few cycles after it,
 lags by one cycle, and counts records in the input queue as held.

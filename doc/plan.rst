@@ -72,10 +72,11 @@ buckets  passes  cycles per batch             against 2,048 cycles of fill
 32       4       4 x (32 + 512 + 6) = 2,200   too slow at one update per cycle
 =======  ======  ===========================  ===================================
 
-A partition fills in 2,048 cycles when updates are spread evenly, because it
-receives a quarter of one update per cycle. Only 64 buckets sustain the target,
-so ``BUCKETS`` is 64. The RTL measures 1,750 cycles for a full batch at 64
-buckets and 2,205 at 32. The bucket counters set most of the partition's logic
+A partition fills in 2,048 cycles when updates are spread evenly over the
+partitions, because it receives a quarter of one update per cycle. Only 64 buckets sustain the target,
+so ``BUCKETS`` is 64. At the partition's ports, from the ``sts_batch`` pulse of
+a full batch to the batch's first ``pg_req``, the RTL takes 1,760 cycles at 64
+buckets and 2,215 at 32 (run rtl-partition-times). The bucket counters set most of the partition's logic
 area. Three banks of 64 ten-bit counters are needed, not two, because the fill
 counts the first digit of the next batch while the sort holds one bank of
 offsets and counts the next digit into another.
@@ -92,9 +93,11 @@ Every word costs one read slot and one write slot of the single-port bank, so
 edges after the request, so about four words must be in flight to keep the
 bank busy. The merge model fixes that a word returning in a cycle blocks a new
 read in that cycle, which leaves the bank about 75 percent busy with four
-slots, so the merge keeps six. A batch of 512 scattered records then merges in
-1,056 to 1,200 cycles over two to eight segments, against 1,270 to 1,530 with
-four slots. The merge keeps an in-flight table of words with their pending lane
+slots, so the merge keeps six. With ``pg_gnt`` one cycle after ``pg_req``, a
+batch of 512 records in distinct words over two to eight segments takes 1,037
+to 1,103 cycles from its first ``pg_req`` to its last ``pg_rel`` (run
+rtl-partition-times), against 1,270 to 1,530 with four slots in the merge
+model. The merge keeps an in-flight table of words with their pending lane
 updates. A record whose word is in the table and not yet written is combined
 into that slot without a read of its own. A word is read again only after its
 write has been issued, and one partition's requests reach the bank in issue
@@ -134,7 +137,9 @@ every 2,048 cycles. The sort needs 1,746 cycles and runs in parallel with the
 next fill, and the merge (about 1,024 cycles plus one page round trip of about
 ten cycles per segment) runs in parallel with both. Ingress therefore stalls
 only on sort lag, bank conflicts or misses. The testbench's workload measures
-updates per 1,000 cycles (``bench_updates_per_kcycle``, at least 990).
+updates per 1,000 cycles (``bench_updates_per_kcycle``, at least 990) with
+every page cached. Each of its records takes an entry of one of eight cached
+segments, two per partition, drawn independently and at random.
 
 Page cache and AXI engine
 -------------------------

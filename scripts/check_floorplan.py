@@ -37,7 +37,7 @@ ASYNCHRONOUS_FLOPS = {
                 "u_axi.arvalid_n_q", "u_axi.awvalid_n_q", "u_axi.wvalid_n_q",
                 "u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n",
                 "u_apb.request",
-                "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.stage2"],
+                "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.sync_out"],
 }
 KEEPOUT_MIN_UM = 1.0
 MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
@@ -291,7 +291,7 @@ def main():
     report.item("scan flops", bool(scan) and not plain and not floating,
                 f"{len(scan)} scan flops, {len(plain)} plain, {len(floating)} with SE or SI open")
     expected = ASYNCHRONOUS_FLOPS[args.level]
-    plain_name = lambda name: name.replace("\\", "").replace("/", ".")
+    plain_name = lambda name: name.replace("\\", "").replace("/", ".").split("$")[0]
     unexpected = [name for name in asynchronous if plain_name(name) not in expected]
     absent = [name for name in expected if name not in {plain_name(other) for other in asynchronous}]
     report.item("flops outside the chains", not unexpected and not absent,

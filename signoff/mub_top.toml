@@ -92,7 +92,7 @@ reason = "four-phase request and acknowledge, and the interrupt level, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_wdata", "u_apb.response_data", "u_apb.response_error"]
-reason = "held stable from before the request rises until after the acknowledge is seen"
+reason = "held stable from before the request rises until after the acknowledge is seen; the pclk side samples response data only while its request is set, and either reset pin clears the request at once, so a reset never lets it sample data that the clk side is changing"
 
 # scan inputs in function
 [[crossing]]
