@@ -74,7 +74,14 @@ output_ns = [0.0, 2.5]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, caught by the two-flop reset synchronizer in clk"
+reason = "outside pin, caught by the two-flop reset synchronizer in clk, by the synchronizer with asynchronous assertion that clears the AXI valids, and with presetn by the APB request's clear"
+
+# APB request cleared by either reset pin
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n", "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.sync_out"]
+reason = "with rst_n, clears the APB request at once through a synchronizer with asynchronous assertion in pclk, and the clk side's request synchronizer, which is released while the request is still held cleared"
 
 # APB reset, synchronized in pclk
 [[crossing]]
