@@ -91,9 +91,11 @@ measured ``pclk`` arrival that the timing views give.
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted and released asynchronously. The
-AXI interconnect behind ``m_axi_*`` must be reset with ``rst_n``, as AXI
-requires of ARESETn, because the block forgets every open burst in reset.
+``rst_n`` and ``presetn`` may be asserted and released asynchronously, in
+any order, also at power-up. The AXI interconnect behind ``m_axi_*`` must be
+reset with ``rst_n``, as AXI requires of ARESETn, because the block forgets
+every open burst in reset. ``m_axi_arvalid``, ``m_axi_awvalid`` and
+``m_axi_wvalid`` are low as soon as ``rst_n`` is low.
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles. The DMA bus is not reset by either, so the host DMA
 path owns its beats during our reset.
