@@ -45,7 +45,7 @@ port                dir    width    function
 ==================  =====  =======  ==============================================
 clk                 in     1        main clock, 889 ps
 rst_n               in     1        main reset, active low, asynchronous to clk
-pclk                in     1        APB clock, 5 ns, asynchronous to clk
+pclk                in     1        APB clock, 5 ns to 20 ns, asynchronous to clk
 presetn             in     1        APB reset, active low, asynchronous to pclk
 upd_valid           in     1        record offered
 upd_ready           out    1        record can be taken
@@ -298,19 +298,21 @@ reset with ``rst_n``, as AXI requires of ARESETn. In ``scan_mode`` a mux
 bypasses the reset synchronizers, so the reset pins control the resets in
 test.
 
-Either reset pin clears the APB request at once, also while ``pclk`` is
-stopped, and holds it cleared until the second ``pclk`` edge that samples both
-pins high. The clk side's copy of the request is cleared at once by either
-pin too. No access is therefore performed while either pin is low, and none
-that the APB master did not make after both were last released. The resets
-need no order at power-up.
+Either reset pin hides the APB request from the clk side at once, also while
+``pclk`` is stopped, and clears it at the next ``pclk`` edge. The request
+stays hidden and cleared until the second ``pclk`` edge that samples both
+pins high. No access is therefore performed that the APB master did not make
+after both pins were last released, and none from the second clk edge after
+either pin falls. The resets need no order at power-up.
 
 After ``rst_n`` the first APB access is performed 15 clk cycles after the clk
-domain leaves reset. Because ``rst_n`` clears the request at once, the pclk
-side takes no acknowledge after ``rst_n`` falls, and the read data it samples
-never changes under it. ``presetn`` sampled low at pclk edge ``m`` resets the
-other pclk registers at edge ``m + 2``. ``apb_irq`` is not reset by
-``presetn`` and keeps following IRQ_STATUS.
+domain leaves reset. The pclk side can take an acknowledge no later than the
+first ``pclk`` edge after ``rst_n`` falls, and a repeated access changes the
+read data no earlier than 27 clk cycles (24 ns) after that fall, so the data
+that the pclk side samples never changes under it while the ``pclk`` period
+is 20 ns at most. ``presetn`` sampled low at pclk edge ``m`` resets the other
+pclk registers at edge ``m + 2``. ``apb_irq`` is not reset by ``presetn`` and
+keeps following IRQ_STATUS.
 
 ``rst_n`` alone leaves the pclk side of the APB slave running. An access that
 the master holds across ``rst_n``, or makes while the clk domain is in reset,
@@ -321,8 +323,9 @@ domain leaves reset. An access that was performed but not completed before
 idempotent, and a second CMD.FLUSH lands on an idle block.
 
 ``presetn`` alone clears the APB request and the pclk side of the handshake.
-The clk side performs nothing more, lowers its acknowledge and returns to
-idle. The next access waits until the acknowledge has fallen.
+The clk side finishes any access that it had started, lowers its
+acknowledge and returns to idle. The next access waits until the
+acknowledge has fallen.
 
 Partition ports (``mub_part``)
 ------------------------------

@@ -194,13 +194,13 @@ and the partition registers it once more. The top's own registers take their
 reset from a pipeline of the same depth, so every clk register enters and
 leaves reset on the same edge (R10). ASAP7's scan flops have no asynchronous
 reset, which is the other reason for a synchronous reset. Two things must
-stop before the clock has sampled a reset, and ten flops with an asynchronous
-set and reset (DFFASRHQN, outside the chains) do that. AXI requires
-``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` to be low in reset,
-so a synchronizer with asynchronous assertion clears those three registers
-as soon as ``rst_n`` falls. The APB request is cleared at once by either
-reset pin, also while ``pclk`` is stopped, through a second such synchronizer
-in pclk and a clear on its synchronizer into clk. ``rst_n`` does not touch
+stop before the clock has sampled a reset, and seven flops with an
+asynchronous set and reset (DFFASRHQN, outside the chains) do that. AXI
+requires ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` to be low
+in reset, so a synchronizer with asynchronous assertion clears those three
+registers as soon as ``rst_n`` falls. A second such synchronizer in pclk hides
+the APB request from the clk side as soon as either reset pin falls, also
+while ``pclk`` is stopped, and clears the request at the next ``pclk`` edge. ``rst_n`` does not touch
 the 288-bit bus, which belongs to the host DMA path (R7). ``presetn`` is
 synchronized in pclk. What each reset does alone is specified in
 ``interface.rst``.

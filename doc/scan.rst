@@ -1,7 +1,7 @@
 Skathi-MUB scan chains
 ======================
 
-Every flop of both levels but ten is a mux-scan flop, and the flops are
+Every flop of both levels but seven is a mux-scan flop, and the flops are
 stitched into nine chains at the top. Synthesis maps to plain flops (DFFHQNx1 to x3).
 After the floorplan, ``flow/scripts/scan_replace.tcl`` swaps each one for the
 SDFH flop of the same drive and Vt, puts SE on ``scan_en`` and ties SI to the
@@ -13,10 +13,10 @@ position and rewires SI into chains. The RTL already has the scan ports, with
 ASAP7's SDFH flop has only a QN output and no asynchronous reset. Every
 stage of a chain therefore inverts, and the design uses synchronous resets
 except where a register must stop before the clock has sampled a reset pin.
-Those ten flops (the AXI valids, the APB request and their synchronizers)
-are DFFASRHQN, which has no scan twin, so they stay out of the chains. The
-swap and the stitch leave them alone, and the floorplan check requires
-exactly these ten outside the chains. In shift the tester holds ``rst_n``
+Those seven flops (the AXI valids and two synchronizers with asynchronous
+assertion) are DFFASRHQN, which has no scan twin, so they stay out of the
+chains. The swap and the stitch leave them alone, and the floorplan check
+requires exactly these seven outside the chains. In shift the tester holds ``rst_n``
 and ``presetn`` high, so the flops keep their values. In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run
 at 10 ns.
 
@@ -116,10 +116,10 @@ The first stage of a synchronizer (``stage1`` of ``mub_sync`` and
 stage in the chain. Its QN then feeds the second stage's D and SI and nothing
 else, and no chain ends on a first stage. The stitch finds first stages by
 the instance name pattern ``*_sync?stage1*`` and stops with an error if one
-has no second stage. At the top the four scan synchronizers are in chain 5
-(``u_reset_sync``) and chain 8 (``u_irq_sync``, ``u_preset_sync``,
-``u_acknowledge_sync``). ``u_request_sync`` and the two clear synchronizers
-are among the ten flops outside the chains.
+has no second stage. At the top the five synchronizers are in chain 5
+(``u_reset_sync``), chain 7 (``u_request_sync``) and chain 8 (``u_irq_sync``,
+``u_preset_sync``, ``u_acknowledge_sync``). The two clear synchronizers are
+among the seven flops outside the chains.
 
 The two clock gates of the bus stages (``mub_icg``) take ``scan_en`` on SE,
 so their 576 data flops are clocked in every shift cycle. In ``scan_mode`` a

@@ -7,10 +7,11 @@
 // another synchronizer and completes the transfer with apb_pready. Both sides
 // then lower their signals in turn before the next access may start.
 //
-// presetn and rst_n each clear the request at once, also while pclk is
-// stopped, and hold it cleared until two pclk edges after both are high, so
-// the clk side only ever sees a request that the pclk side made after both
-// resets. An access that a master still holds after rst_n is requested again.
+// presetn and rst_n each hide the request from the clk side at once, also
+// while pclk is stopped, and clear it on the next pclk edge. It stays hidden
+// and cleared until two pclk edges after both are high, so the clk side only
+// ever sees a request that the pclk side made after both resets. An access
+// that a master still holds after rst_n is requested again.
 module mub_apb (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,7 +74,9 @@ module mub_apb (
 
   assign preset = scan_mode ? ~presetn : preset_sync;
 
-  // request clear, asserted by either reset pin
+  // Request clear, asserted at once by either reset pin. The request register
+  // takes it as a synchronous clear, so that no other pclk register sees the
+  // assertion until the request register has sampled it.
   logic request_clear_n;
   logic request_clear_sync;
   logic request_clear;
@@ -111,7 +114,7 @@ module mub_apb (
   assign start  = apb_psel & ~request & ~apb_pready & ~acknowledge_pclk;
   assign finish = request & acknowledge_pclk & apb_psel & apb_penable;
 
-  always_ff @(posedge pclk or posedge request_clear) begin
+  always_ff @(posedge pclk) begin
     if (request_clear)
       request <= 1'b0;
     else if (start)
@@ -119,6 +122,11 @@ module mub_apb (
     else if (finish)
       request <= 1'b0;
   end
+
+  // the clk side sees no request while the clear is asserted
+  logic request_shown;
+
+  assign request_shown = request & ~request_clear;
 
   always_ff @(posedge pclk) begin
     if (preset) begin
@@ -154,12 +162,9 @@ module mub_apb (
   logic [31:0] read_data;
   logic        read_error;
 
-  // Cleared straight from the pins, so that no access is performed while
-  // either is low; the request is still held cleared on release.
-  mub_sync_clear u_request_sync (
+  mub_sync u_request_sync (
     .clk      (clk),
-    .clear    (~request_clear_n),
-    .async_in (request),
+    .async_in (request_shown),
     .sync_out (request_clk)
   );
 

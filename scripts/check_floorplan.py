@@ -29,15 +29,13 @@ ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 12.0
 CHAINS = {"mub_part": 2, "mub_top": 9}
 # Flops with an asynchronous set or reset have no scan twin in the kit. The
-# top clears the AXI valids and the APB request with them, through their
-# synchronizers (2 + 3 + 2 + 1 + 2); each such flop must be one of these.
+# top clears the AXI valids with them and asserts the APB request's clear,
+# through two synchronizers (2 + 3 + 2); each such flop must be one of these.
 ASYNCHRONOUS_FLOPS = {
     "mub_part": [],
     "mub_top": ["u_axi_valid_clear_sync.stage1_n", "u_axi_valid_clear_sync.stage2_n",
                 "u_axi.arvalid_n_q", "u_axi.awvalid_n_q", "u_axi.wvalid_n_q",
-                "u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n",
-                "u_apb.request",
-                "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.sync_out"],
+                "u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n"],
 }
 KEEPOUT_MIN_UM = 1.0
 MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}

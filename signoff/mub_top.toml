@@ -76,12 +76,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, caught by the two-flop reset synchronizer in clk, by the synchronizer with asynchronous assertion that clears the AXI valids, and with presetn by the APB request's clear"
 
-# APB request cleared by either reset pin
+# APB request clear, asserted by either reset pin
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n", "u_apb.u_request_sync.stage1", "u_apb.u_request_sync.sync_out"]
-reason = "with rst_n, clears the APB request at once through a synchronizer with asynchronous assertion in pclk, and the clk side's request synchronizer, which is released while the request is still held cleared"
+to = ["u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n"]
+reason = "with rst_n, asserts the APB request clear at once through a synchronizer with asynchronous assertion in pclk"
 
 # APB reset, synchronized in pclk
 [[crossing]]
@@ -99,7 +99,7 @@ reason = "four-phase request and acknowledge, and the interrupt level, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_wdata", "u_apb.response_data", "u_apb.response_error"]
-reason = "held stable from before the request rises until after the acknowledge is seen; the pclk side samples response data only while its request is set, and either reset pin clears the request at once, so a reset never lets it sample data that the clk side is changing"
+reason = "held stable from before the request rises until after the acknowledge is seen; the pclk side samples response data only while its request is set, and either reset pin clears the request at the next pclk edge, at least 24 ns before a repeated access can change the data, which holds while the pclk period is 20 ns at most"
 
 # scan inputs in function
 [[crossing]]
