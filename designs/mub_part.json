@@ -29,7 +29,6 @@
       "rtl/mub_sync.sv",
       "rtl/mub_rst_sync.sv",
       "rtl/mub_rst_sync_clear.sv",
-      "rtl/mub_sync_clear.sv",
       "rtl/mub_sram_256x128.sv",
       "rtl/mub_ingress_hop.sv",
       "rtl/mub_ingress.sv",

@@ -5,7 +5,6 @@
     "rtl/mub_sync.sv",
     "rtl/mub_rst_sync.sv",
     "rtl/mub_rst_sync_clear.sv",
-    "rtl/mub_sync_clear.sv",
     "rtl/mub_sram_256x64.sv",
     "rtl/mub_sram_256x128.sv",
     "rtl/mub_fill.sv",

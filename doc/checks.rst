@@ -193,6 +193,20 @@ output                                 must be known
                                        leaves reset
 =====================================  ==============================================
 
+The bench runs in three reset orders, chosen by ``+sequence``:
+``pclk_first`` is the table above, ``pclk_late`` starts ``pclk`` only 40 ns
+after ``rst_n`` is released, and ``preset_late`` holds ``presetn`` high from
+power-up with the APB bus idle and asserts it 20 ns after ``rst_n`` is
+released. ``tests/apb_powerup_tb.sv`` then runs the generic netlist from a
+state that silicon can power up in: the APB slave's pclk flops hold a write
+request to TIMEOUT, its ``presetn`` synchronizer is released and its
+acknowledge synchronizer is at 0. It applies the two power-up orders of the
+interface specification (section Resets), ``rst_n`` low from 1 ns to 9 ns
+with ``pclk`` started 100 ns later, or ``presetn`` asserted 20 ns after
+``rst_n`` is released. After both resets it reads every register over APB,
+and it fails on any value other than the reset value, or when the clk side
+raises its acknowledge while ``apb_psel`` is 0.
+
 The same bench then runs on the top's and the partition's final netlists,
 unless ``RESET_X_NETLISTS`` is empty. The kit's behavioural cell models cover
 RVT only, at the typical corner. The LVT and SLVT cells have the same
@@ -232,17 +246,19 @@ Bad inputs
 and requires it to fail for the stated reason. The databases are made at
 run time from the cases' generators, never committed.
 
-==================================  ======================  ======================================
-case                                check                   must report
-==================================  ======================  ======================================
-``reset_x_rready_no_reset.patch``   reset simulation        ``m_axi_rready is x``
-``cell_mix_slvt_swap.py``           cell mix                SLVT share (100%)
-``floorplan_wide_channel.py``       floorplan figures       north and south channels (15.0 um)
-``flat_part_stub.v``                flat timing             partition without cells
-``flat_setup_uncertainty.sdc``      flat timing             setup slack
-``clock_late_source.sdc``           clock groups            clk insertion (700 ps later)
-``NEIGHBOUR_ARRIVAL=300``           port arrival, top       ``port_arrival_check: FAIL``
-==================================  ======================  ======================================
+=========================================  ===================  =======================================
+case                                       check                must report
+=========================================  ===================  =======================================
+``reset_x_rready_no_reset.patch``          reset simulation     ``m_axi_rready is x``
+``apb_powerup_request_preset_only.patch``  power-up simulation  ``performed an access``
+``cell_mix_slvt_swap.py``                  cell mix             SLVT share (100%)
+``floorplan_wide_channel.py``              floorplan figures    north and south channels (15.0 um)
+``floorplan_extra_async_flop.py``          floorplan check      flops outside the chains (one too many)
+``flat_part_stub.v``                       flat timing          partition without cells
+``flat_setup_uncertainty.sdc``             flat timing          setup slack
+``clock_late_source.sdc``                  clock groups         clk insertion (700 ps later)
+``NEIGHBOUR_ARRIVAL=300``                  port arrival, top    ``port_arrival_check: FAIL``
+=========================================  ===================  =======================================
 
 Results so far
 ~~~~~~~~~~~~~~

@@ -69,10 +69,17 @@ check-floorplan-figures:
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/floorplan_figures.py \
 	  --part $(CHECK_PART_ODB) --top $(CHECK_TOP_ODB)
 
+# Every reset order on the RTL, on a yosys netlist of the top and on the
+# final netlists, then the APB slave's power-up state on the yosys netlist
 check-reset-x:
-	python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_x
+	@failed=0; \
+	python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_x || failed=1; \
+	python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --generic --out $(CHECKS_OUT)/reset_x_generic || failed=1; \
 	$(if $(RESET_X_NETLISTS),python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_x_netlist \
-	  $(addprefix --netlist ,$(RESET_X_NETLISTS)))
+	  $(addprefix --netlist ,$(RESET_X_NETLISTS)) || failed=1;) \
+	python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --generic --bench $(CHECKS_ROOT)/tests/apb_powerup_tb.sv \
+	  --out $(CHECKS_OUT)/apb_powerup || failed=1; \
+	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; echo PASS
 
 check-cells:
 	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py $(CHECK_PART_ODB)
@@ -109,6 +116,8 @@ check-own-cases:
 	@mkdir -p $(CHECKS_OUT)/cases
 	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --out $(CHECKS_OUT)/cases/reset_x \
 	  --patch $(CHECKS_ROOT)/tests/cases/reset_x_rready_no_reset.patch,m_axi_rready is x,reset_x_rready_no_reset)
+	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --generic --bench $(CHECKS_ROOT)/tests/apb_powerup_tb.sv \
+	  --out $(CHECKS_OUT)/cases/apb_powerup --patch $(CHECKS_ROOT)/tests/cases/apb_powerup_request_preset_only.patch,performed an access,apb_powerup_request_preset_only)
 	@openroad -python -no_splash -exit $(CHECKS_ROOT)/tests/cases/cell_mix_slvt_swap.py \
 	  $(CASE_PART_ODB) $(CHECKS_OUT)/cases/cell_mix_slvt.odb > /dev/null
 	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py \
@@ -117,6 +126,10 @@ check-own-cases:
 	  $(CASE_TOP_ODB) $(CHECKS_OUT)/cases/floorplan_wide_channel.odb > /dev/null
 	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/floorplan_figures.py \
 	  --part $(CASE_PART_ODB) --top $(CHECKS_OUT)/cases/floorplan_wide_channel.odb,north channel,floorplan_wide_channel)
+	@openroad -python -no_splash -exit $(CHECKS_ROOT)/tests/cases/floorplan_extra_async_flop.py \
+	  $(CASE_TOP_ODB) $(CHECKS_OUT)/cases/floorplan_extra_async_flop.odb > /dev/null
+	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/check_floorplan.py \
+	  mub_top $(CHECKS_OUT)/cases/floorplan_extra_async_flop.odb,FAIL  flops outside the chains,floorplan_extra_async_flop)
 	@$(call expect_fail,$(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/flat_timing.tcl,$(CHECKS_ROOT)/tests/cases/flat_part_stub.v),has no cells,flat_part_stub)
 	@$(call expect_fail,FLAT_EXTRA_SDC=$(CHECKS_ROOT)/tests/cases/flat_setup_uncertainty.sdc \
 	  $(call flat_session,func,slow,$(CHECKS_ROOT)/scripts/flat_timing.tcl),setup slack,flat_setup_uncertainty)

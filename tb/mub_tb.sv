@@ -280,9 +280,32 @@ module mub_tb;
   // Reserved bits 61:60 are ignored by the block, so some runs set them at random
   logic noisy_reserved = 0;
 
+  // With +run_length=N above 1, records come in runs of 1 to N updates of
+  // one entry, to measure what sort lag costs when one partition gets bursts
+  int run_length = 1;
+
+  function automatic void queue_runs(input int count, input int unmap_pct);
+    logic [17:0] segment;
+    logic [9:0]  entry;
+    int          length;
+    for (int index = 0; index < count; ) begin
+      segment = segments[next_random() % segments.size()];
+      entry = 10'(next_random());
+      length = 1 + int'(next_random() % run_length);
+      for (int k = 0; k < length && index < count; k++) begin
+        u_drv.push(make_record(segment, entry, next_random(), (next_random() % 100) >= unmap_pct, 1'b0));
+        index++;
+      end
+    end
+  endfunction
+
   function automatic void queue_random(input int count, input int unmap_pct);
     logic [17:0] segment;
     logic [63:0] record;
+    if (run_length > 1) begin
+      queue_runs(count, unmap_pct);
+      return;
+    end
     for (int index = 0; index < count; index++) begin
       segment = segments[next_random() % segments.size()];
       record = make_record(segment, 10'(next_random()), next_random(), (next_random() % 100) >= unmap_pct, 1'b0);
@@ -1418,6 +1441,193 @@ module mub_tb;
     $display("resets: %0d records lost to rst_n, %0d kept since the last one", u_drv.lost_count, u_drv.kept_count);
   endtask
 
+  // Batch timeout lowered below the time that a partial batch has already
+  // been idle. The new value applies at once, so the batch must have closed
+  // by the time the next APB read is performed.
+  task automatic run_timeout_change();
+    u_bus.mode = 1;
+
+    // From off to 200 after 3,000 idle cycles
+    apb_write(REG_TIMEOUT, 0);
+    for (int index = 0; index < 5; index++)
+      u_drv.push(make_record(18'h09000, 10'(next_random()), next_random(), 1'b1, 1'b0));
+    run_until_drained(2000);
+    cycles(3000);
+    expect_reg(REG_BATCHES, 0, '1, "BATCHES with the timeout off");
+    apb_write(REG_TIMEOUT, 200);
+    expect_reg(REG_BATCHES, 1, '1, "BATCHES after TIMEOUT went from 0 to 200 behind 3,000 idle cycles");
+    wait_fetch_end(1, 10000, "fetch of the batch closed by the lowered timeout");
+    flush_and_check(1'b0, 20000);
+    expect_reg(REG_BATCHES, 1, '1, "BATCHES after a flush with the batch already closed");
+    expect_reg(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE after the flush");
+
+    // From 60,000 to 500 after 1,000 idle cycles
+    apb_write(REG_TIMEOUT, 60000);
+    for (int index = 0; index < 5; index++)
+      u_drv.push(make_record(18'h09001, 10'(next_random()), next_random(), 1'b1, 1'b0));
+    run_until_drained(2000);
+    cycles(1000);
+    expect_reg(REG_BATCHES, 1, '1, "BATCHES before TIMEOUT was lowered");
+    apb_write(REG_TIMEOUT, 500);
+    expect_reg(REG_BATCHES, 2, '1, "BATCHES after TIMEOUT went from 60,000 to 500 behind 1,000 idle cycles");
+    wait_fetch_end(2, 10000, "fetch of the batch closed by the lowered timeout");
+    flush_and_check(1'b0, 20000);
+    expect_reg(REG_BATCHES, 2, '1, "BATCHES after a flush with the batch already closed");
+    expect_reg(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE after the flush");
+    check_counters();
+  endtask
+
+  task automatic wait_fetch_end(input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((u_mem.r_bursts_done < count || u_mem.read_open) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_mem.r_bursts_done < count || u_mem.read_open)
+      fail($sformatf("%s: not ended after %0d cycles", what, limit));
+  endtask
+
+  // One record for each of eight segments of one partition, each sent after
+  // the previous fetch has ended, so that every bank holds a dirty page
+  task automatic fill_dirty_banks(input logic [17:0] first);
+    int fetches;
+    for (int index = 0; index < 8; index++) begin
+      fetches = u_mem.r_bursts_done;
+      u_drv.push(make_record(first + 18'(4 * index), 10'(next_random()), next_random(), 1'b1, 1'b0));
+      wait_fetch_end(fetches + 1, 20000, $sformatf("fetch of segment %h", first + 18'(4 * index)));
+    end
+  endtask
+
+  // Edges from the first AXI error response taken, and the first edge after
+  // it that samples upd_ready low
+  logic halt_check = 0;
+  int   error_edges = -1;
+  int   halt_edge = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      error_edges = -1;
+      halt_edge = -1;
+    end else if (error_edges >= 0) begin
+      error_edges++;
+      if (halt_edge < 0 && !upd_ready)
+        halt_edge = error_edges;
+      if (halt_check && error_edges >= 2 && upd_ready)
+        fail($sformatf("upd_ready is 1 at edge %0d after the first AXI error response", error_edges));
+    end else if ((m_axi_rvalid && m_axi_rready && m_axi_rresp[1]) || (m_axi_bvalid && m_axi_bready && m_axi_bresp[1])) begin
+      error_edges = 0;
+      halt_edge = upd_ready ? -1 : 0;
+    end
+  end
+
+  // The B of an eviction with BRESP 3 and beat 0, 1, 128 or 255 of the next
+  // fetch with RRESP 2 are taken at one edge. The fetch's error is kept.
+  task automatic run_error_same_edge();
+    int beats [4] = '{0, 1, 128, 255};
+    longint start;
+    u_bus.mode = 2;
+    halt_check = 1;
+    foreach (beats[round]) begin
+      reset_block(40'h0);
+      apb_write(REG_TIMEOUT, 8);
+      fill_dirty_banks(18'h00100);
+      u_mem.joint_given = 0;
+      u_mem.joint_beat = beats[round];
+      u_drv.push(make_record(18'h00120, 10'(next_random()), next_random(), 1'b1, 1'b0));
+
+      start = clk_cycles;
+      while (!apb_irq && clk_cycles - start < 20000)
+        @(posedge clk);
+      if (!apb_irq)
+        fail($sformatf("beat %0d: no apb_irq after the AXI error responses", beats[round]));
+      if (!u_mem.joint_given)
+        fail($sformatf("beat %0d: the slave never gave the R and B errors together", beats[round]));
+      else if (u_mem.r_error_cycle != u_mem.b_error_cycle)
+        fail($sformatf("beat %0d: R error taken at cycle %0d, B error at cycle %0d", beats[round],
+                       u_mem.r_error_cycle, u_mem.b_error_cycle));
+      if (u_mem.busy())
+        fail($sformatf("beat %0d: apb_irq rose with a burst still open", beats[round]));
+      if (halt_edge != 1 && halt_edge != 2)
+        fail($sformatf("beat %0d: upd_ready first sampled low %0d edges after the error edge", beats[round], halt_edge));
+      $display("errors on beat %0d: R and B taken at one edge, upd_ready sampled low from edge %0d after it",
+               beats[round], halt_edge);
+      expect_reg(REG_STATUS, STATUS_AXI_ERR, STATUS_AXI_ERR, "STATUS.AXI_ERR");
+      expect_reg(REG_AXI_ERR_INFO, 32'h0008_0120, '1, $sformatf("AXI_ERR_INFO with both errors on beat %0d", beats[round]));
+      u_mem.joint_beat = -1;
+    end
+    halt_check = 0;
+    reset_block(40'h0);
+  endtask
+
+  // AXI valids at every edge that samples rst_n low
+  logic valid_reset_check = 0;
+  int   rst_n_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      rst_n_low_edges = 0;
+    else
+      rst_n_low_edges++;
+    if (valid_reset_check && !rst_n && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid))
+      fail($sformatf("AXI valids ar %0d aw %0d w %0d at edge k + %0d, k being the first that samples rst_n low",
+                     m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, rst_n_low_edges - 1));
+  end
+
+  // rst_n falls at a random phase of clk while the master holds AWVALID and
+  // WVALID, or ARVALID, towards a slave that takes nothing
+  task automatic run_reset_valids();
+    real phase;
+    logic [17:0] first;
+    u_bus.mode = 2;
+    valid_reset_check = 1;
+    for (int round = 0; round < 3; round++) begin
+      reset_block(40'h0);
+      apb_write(REG_TIMEOUT, 8);
+      first = 18'h00200 + 18'(round);
+      if (round < 2) begin
+        fill_dirty_banks(first);
+        u_mem.aw_ready_pct = 0;
+        u_mem.w_ready_pct = 0;
+        u_mem.ar_ready_pct = 0;
+        u_drv.push(make_record(first + 18'd32, 10'(next_random()), next_random(), 1'b1, 1'b0));
+      end else begin
+        u_mem.aw_ready_pct = 0;
+        u_mem.w_ready_pct = 0;
+        u_mem.ar_ready_pct = 0;
+        u_drv.push(make_record(first, 10'(next_random()), next_random(), 1'b1, 1'b0));
+      end
+      for (int waited = 0; waited < 20000; waited++) begin
+        @(posedge clk);
+        if (round < 2 ? (m_axi_awvalid && m_axi_wvalid) : m_axi_arvalid)
+          break;
+      end
+      cycles(4 + next_random() % 16);
+      if (round < 2 && !(m_axi_awvalid && m_axi_wvalid))
+        fail("no AWVALID and WVALID held towards the stalled slave before rst_n");
+      if (round == 2 && !m_axi_arvalid)
+        fail("no ARVALID held towards the stalled slave before rst_n");
+
+      // not on an edge: phase 0.05 to 0.95 of the period after one
+      phase = 0.05 + 0.9 * real'(next_random() % 1000) / 1000.0;
+      $display("round %0d: rst_n falls %.3f periods after an edge with ar %0d aw %0d w %0d", round, phase,
+               m_axi_arvalid, m_axi_awvalid, m_axi_wvalid);
+      u_drv.drop_queue();
+      @(posedge clk);
+      #(phase * period_ns);
+      rst_n = 0;
+      #(RST_MIN_CYCLES * period_ns);
+      rst_n = 1;
+      u_mem.aw_ready_pct = 100;
+      u_mem.w_ready_pct = 100;
+      u_mem.ar_ready_pct = 100;
+      map_base = 0;
+      u_score.map_base = 0;
+    end
+    set_map_base(40'h0);
+    valid_reset_check = 0;
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1425,6 +1635,7 @@ module mub_tb;
     longint low_ps;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("run_length=%d", run_length));
     void'($value$plusargs("period_ns=%f", period_ns));
     rng = rng ^ (seed * 32'h9E37_79B9);
     u_mem.rng = 32'h1234_5678 ^ (seed * 32'h85EB_CA6B);
@@ -1484,10 +1695,23 @@ module mub_tb;
       "backpressure": run_backpressure();
       "hot":          run_hot();
       "parity":       run_parity();
-      "axi_error":    run_axi_error();
-      "flush":        run_flush();
+      "axi_error": begin
+        run_axi_error();
+        run_error_same_edge();
+      end
+      "flush": begin
+        run_flush();
+        reset_block(40'h42_1234_5000);
+        run_timeout_change();
+      end
       "apb":          run_apb();
-      "reset":        run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_valids();
+      end
+      "timeout":      run_timeout_change();
+      "error_edge":   run_error_same_edge();
+      "reset_valids": run_reset_valids();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     cycles(10);

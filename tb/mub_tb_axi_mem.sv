@@ -64,6 +64,14 @@ module mub_tb_axi_mem (
   logic [39:0] hold_b_addr = '1;
   int hold_b_cycles = 0;
 
+  // While joint_beat is 0 or more, the B of the open write-back is held until
+  // R beat joint_beat of a fetch is sent. That beat carries joint_rresp and
+  // the B joint_bresp, so both handshakes fall on one edge.
+  int joint_beat = -1;
+  logic [1:0] joint_bresp = 2'd3;
+  logic [1:0] joint_rresp = 2'd2;
+  logic joint_given = 0;
+
   // Statistics and errors, read by the testbench
   int errors = 0;
   int ar_count = 0;
@@ -80,6 +88,8 @@ module mub_tb_axi_mem (
   int          fetches_of [logic [39:0]];
   longint      held_b_cycle = -1;
   longint      refetch_after_held_b = -1;
+  longint      r_error_cycle = -1;
+  longint      b_error_cycle = -1;
 
   logic [127:0] words [logic [35:0]];
   int unsigned  rng = 32'h1234_5678;
@@ -183,6 +193,12 @@ module mub_tb_axi_mem (
     ar_stalled = 0;
   end
 
+  logic joint_armed;
+  logic joint_now;
+  logic joint_ready;
+
+  assign joint_armed = joint_beat >= 0 && !joint_given;
+
   always @(posedge clk) begin
     logic [127:0] word;
     logic [39:0]  address;
@@ -211,6 +227,8 @@ module mub_tb_axi_mem (
       aw_stalled = 0;
       w_stalled = 0;
       ar_stalled = 0;
+      r_error_cycle = -1;
+      b_error_cycle = -1;
     end else begin
 
       // Stability of stalled requests
@@ -284,6 +302,8 @@ module mub_tb_axi_mem (
         bvalid <= 0;
         b_count++;
         if (bresp >= 2) begin
+          if (b_error_cycle < 0)
+            b_error_cycle = cycle;
           error_given <= 1;
           aw_owed = awvalid && !awready;
           ar_owed = arvalid && !(arvalid && arready);
@@ -294,7 +314,7 @@ module mub_tb_axi_mem (
         before_b.delete();
         if (held_b_cycle == 0 && write_addr == hold_b_addr)
           held_b_cycle = cycle;
-      end else if (write_open && w_committed == BEATS && !bvalid) begin
+      end else if (write_open && w_committed == BEATS && !bvalid && !joint_armed) begin
         if (b_wait > 0)
           b_wait--;
         else if (chance(b_valid_pct)) begin
@@ -341,6 +361,8 @@ module mub_tb_axi_mem (
 
       // Read data
       if (rvalid && rready) begin
+        if (rresp >= 2 && r_error_cycle < 0)
+          r_error_cycle = cycle;
         if (rresp >= 2)
           error_given <= 1;
         if (rresp >= 2 && !error_given) begin
@@ -354,15 +376,26 @@ module mub_tb_axi_mem (
           r_bursts_done++;
         end
       end
+      joint_now = joint_armed && read_open && r_beat == joint_beat;
+      joint_ready = write_open && w_committed == BEATS && !bvalid;
       if (read_open && r_wait > 0)
         r_wait--;
-      else if (read_open && (!rvalid || rready) && r_beat < BEATS && chance(r_valid_pct)) begin
+      else if (read_open && (!rvalid || rready) && r_beat < BEATS && (!joint_now || joint_ready)
+               && chance(r_valid_pct)) begin
         address = read_addr + 40'(16 * r_beat);
         rvalid <= 1;
         rid <= read_id;
         rdata <= fetch_word(address);
         rlast <= (r_beat == BEATS - 1);
-        if (!read_error_needs_write && read_burst_number == read_error_burst && r_beat == read_error_beat) begin
+        if (joint_now) begin
+          rresp <= joint_rresp;
+          bvalid <= 1;
+          bid <= write_id;
+          bresp <= joint_bresp;
+          error_addr = read_addr;
+          error_on_write = 0;
+          joint_given = 1;
+        end else if (!read_error_needs_write && read_burst_number == read_error_burst && r_beat == read_error_beat) begin
           rresp <= error_response;
           error_addr = read_addr;
           error_on_write = 0;

@@ -71,12 +71,22 @@ module reset_x_tb;
 
   mub_top dut (.*);
 
+  // Order of the resets: pclk_first resets the pclk side first, pclk_late
+  // starts pclk only after rst_n is released, and preset_late asserts
+  // presetn only after rst_n is released
+  localparam int PCLK_START = 1300;
+  localparam int PCLK_LATE = 40000;
+  localparam int PRESET_LATE = 20000;
+
+  string sequence_name = "pclk_first";
+  logic  pclk_running = 1'b0;
+
   // clocks, pclk out of phase with clk
   always #(CLK_PERIOD / 2) clk = ~clk;
 
-  initial begin
-    #1300;
-    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+  always begin
+    wait (pclk_running);
+    #(PCLK_PERIOD / 2) pclk = ~pclk;
   end
 
   // control outputs on clk
@@ -166,6 +176,14 @@ module reset_x_tb;
 
   // stimulus
   initial begin
+    void'($value$plusargs("sequence=%s", sequence_name));
+    if (sequence_name != "pclk_first" && sequence_name != "pclk_late" && sequence_name != "preset_late") begin
+      $display("unknown sequence %s", sequence_name);
+      $display("FAIL");
+      $finish;
+    end
+    $display("sequence %s", sequence_name);
+
     {rst_n, presetn, scan_en, scan_mode, scan_in} = 'x;
     {upd_valid, upd_data} = 'x;
     {dma_in_valid, dma_in_data} = 'x;
@@ -173,6 +191,18 @@ module reset_x_tb;
     {m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast, m_axi_rvalid} = 'x;
     {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = 'x;
 
+    // With presetn high from power-up the APB master is running, so its bus is idle.
+    if (sequence_name == "preset_late") begin
+      presetn = 1'b1;
+      {apb_psel, apb_penable} = '0;
+    end
+    if (sequence_name != "pclk_late") begin
+      #(PCLK_START);
+      pclk_running = 1'b1;
+    end
+  end
+
+  initial begin
     // every input X for a while, then both resets at their minimum length
     repeat (6) @(posedge clk);
     #100;
@@ -186,11 +216,27 @@ module reset_x_tb;
     // with it. Data, ids and responses stay X for the whole run.
     {m_axi_awready, m_axi_wready, m_axi_bvalid, m_axi_arready, m_axi_rvalid} = '0;
 
-    @(posedge pclk);
-    #100;
-    presetn = 1'b0;
-    {apb_psel, apb_penable} = '0;
-    #(PRESET_CYCLES * PCLK_PERIOD);
+    // Icarus has no case on strings
+    if (sequence_name == "pclk_first") begin
+      @(posedge pclk);
+      #100;
+      presetn = 1'b0;
+      {apb_psel, apb_penable} = '0;
+      #(PRESET_CYCLES * PCLK_PERIOD);
+    end else if (sequence_name == "pclk_late") begin
+      #100;
+      presetn = 1'b0;
+      {apb_psel, apb_penable} = '0;
+      wait (rst_n === 1'b1);
+      #(PCLK_LATE);
+      pclk_running = 1'b1;
+      #(PRESET_CYCLES * PCLK_PERIOD + 100);
+    end else begin
+      wait (rst_n === 1'b1);
+      #(PRESET_LATE);
+      presetn = 1'b0;
+      #(PRESET_CYCLES * PCLK_PERIOD);
+    end
     presetn = 1'b1;
   end
 
@@ -210,14 +256,19 @@ module reset_x_tb;
     repeat (20) @(posedge pclk);
     #100;
 
-    $display("edges: rst_n k %0d j %0d, presetn m %0d, dma_in_valid known %0d, last clk %0d",
-             k_edge, j_edge, m_edge, dma_known_edge, clk_edge);
+    $display("edges: rst_n k %0d j %0d, presetn m %0d, dma_in_valid known %0d, last clk %0d, pclk edges %0d",
+             k_edge, j_edge, m_edge, dma_known_edge, clk_edge, pclk_edge);
     $display("outputs: upd_ready %b awvalid %b wvalid %b arvalid %b bready %b rready %b", upd_ready,
              m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready);
     $display("outputs: dma_out_valid %b apb_pready %b apb_pslverr %b apb_irq %b", dma_out_valid, apb_pready,
              apb_pslverr, apb_irq);
     if (k_edge < 0 || j_edge < 0 || m_edge < 0 || apb_known_edge < 0 || dma_known_edge < 0)
       fail("a reset or a check never started");
+
+    // No record, response or access has come since the resets, so no
+    // IRQ_STATUS bit can be set.
+    if (apb_irq !== 1'b0)
+      fail($sformatf("apb_irq is %b after both resets with nothing done", apb_irq));
     $display("errors %0d", errors);
     if (errors == 0)
       $display("PASS");
