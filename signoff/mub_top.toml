@@ -83,6 +83,12 @@ from = ["presetn"]
 to = ["u_apb.u_request_clear_sync.stage1_n", "u_apb.u_request_clear_sync.stage2_n"]
 reason = "with rst_n, asserts the APB request clear at once through a synchronizer with asynchronous assertion in pclk"
 
+# the request clear at the clk side
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.u_request_clear_sync.stage2_n"]
+reason = "the request clear, asserted at once by either reset pin, hides the APB request at the input of the clk side's request synchronizer and reaches no other clk register"
+
 # APB reset, synchronized in pclk
 [[crossing]]
 scheme = "synchroniser"
