@@ -139,7 +139,12 @@ ten cycles per segment) runs in parallel with both. Ingress therefore stalls
 only on sort lag, bank conflicts or misses. The testbench's workload measures
 updates per 1,000 cycles (``bench_updates_per_kcycle``, at least 990) with
 every page cached. Each of its records takes an entry of one of eight cached
-segments, two per partition, drawn independently and at random.
+segments, two per partition, drawn independently and at random. Traffic that
+sends runs of records to one partition loses throughput to sort lag: such a
+partition fills faster than its sort takes batches, and its credits stop
+while a closed batch waits for a free buffer. Runs of 1 to 12 updates of one
+entry, still a quarter of the records per partition over the run, gave 969
+to 997 updates per 1,000 cycles on 12 seeds (run rtl-workload-runs).
 
 Page cache and AXI engine
 -------------------------
