@@ -130,3 +130,35 @@ The tool's own proofs of the seven equivalent mutants ended without a
 verdict within their 20-second CPU limit, so its table still lists them as
 survivors. Their equivalence rests on the reasoning above and on the output
 hashes, not on a proof. Mutant 94 is neither caught nor proved equivalent.
+
+Draw after the port-defect mends
+--------------------------------
+
+The mends of commits 600307a and 0da67c9 changed the RTL text, so the
+sign-off drew again. The run on commit e6b5e06 (``--only
+lock,design,bench,coverage,mutants``, out folder ``build/signoff/top_func``)
+read::
+
+    PASS  mutants      2 of 2 items passed, 830 s
+    90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The seven survivors are the mutants of the table above, most under a number
+one higher. The bucket of mutant 93 was read from the mutated netlist
+(``first_digit == 5'h12``).
+
+=====  ===========  ========================================================
+new    table above  change
+=====  ===========  ========================================================
+10     10           SE buffer 3 ``role`` bit 2 stuck at 0, equivalent
+16     16           NW buffer 1 low SRAM ``we`` stuck at 1, equivalent
+29     29           SW fill queue bit 61 stuck at 1, equivalent
+93     92           NE bucket 18 never increments, equivalent
+95     94           SW ``command_sent`` from ``fill_open`` only, not caught
+99     98           SW buffer 1 ``ce_high_q`` loses its reset, equivalent
+109    108          SW bucket 13 adder input bit 6 stuck at 0, equivalent
+=====  ===========  ========================================================
+
+Mutant 95 is mutant 94 above and stays alive for the same reason. The
+equivalence of the other six rests on the reasoning of the table above; the
+output-hash rerun was not repeated on this draw.
