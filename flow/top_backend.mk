@@ -29,8 +29,9 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
 # the clock tree stage and slew and hold are repaired at global route, so
 # the round mends what the extraction of the routed wires shows beyond those
 # estimates. It repairs slew, setup and hold in one session and routes in
-# another, and the route session runs again where the router stops on a pin
-# without access point (eco_top.tcl). It reads the extraction of a session
+# another, on the threads of the detailed router, and the route session
+# runs again where the router stops on a pin without access point
+# (eco_top.tcl). It reads the extraction of a session
 # of its own. The skew step then swaps the leaf buffers of registers that
 # still miss setup for a slower flavour (eco_skew_top.tcl). A swap changes
 # no wire, so that session's figures are the extraction's, and its margin
@@ -40,9 +41,10 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb
 # top-eco-clock, top-eco-slew, top-eco-chain-trial).
 top_eco_step = $(call orfs,mub_top,$(TOP_RTL),$(TOP_SDC)) $(timed_run) run RUN_SCRIPT=$(SCRIPTS)/eco_top.tcl MUB_ECO_STEP=$(1) \
   MUB_ECO_IN=$(2) MUB_ECO_OUT=$(3) MUB_ECO_DRC_IN=$(4) MUB_ECO_MODE=$(5) RUN_LOG_NAME_STEM=5_4_$(3)_$(1)
+top_eco_route = $(call top_eco_step,route,$(1),$(2)) NUM_CORES=$(ROUTE_CORES)
 top_eco_round = $(call top_eco_step,repair,$(1),$(2),$(3),$(4)) && \
-  { $(call top_eco_step,route,$(1),$(2)) || $(call top_eco_step,route,$(1),$(2)) || \
-    $(call top_eco_step,route,$(1),$(2)); }
+  { $(call top_eco_route,$(1),$(2)) || $(call top_eco_route,$(1),$(2)) || \
+    $(call top_eco_route,$(1),$(2)); }
 
 $(TOP)/5_4_eco1.odb: $(TOP)/5_3_fillcell.odb $(call stamp,mub_top,eco)
 	$(call top_eco_step,extract,5_3_fillcell,5_3_fillcell)

@@ -58,8 +58,8 @@ def main():
             except ValueError as error:
                 problems.append(str(error))
                 continue
-            # the top's detailed routing and its last repair's routing run on their own thread count
-            routed = log.stem in ("5_2_route", "5_5_route_route")
+            # the top's detailed routing and the routing of its ECO steps run on their own thread count
+            routed = log.stem == "5_2_route" or (log.stem.startswith("5_") and log.stem.endswith("_route"))
             step_threads = route_threads if args.level == "mub_top" and routed else threads
             rows.append(f"{args.run},{args.level},{log.stem},{wall:.2f},{cpu:.2f},{step_threads}")
     except (OSError, ValueError) as error:
