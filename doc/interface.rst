@@ -45,7 +45,7 @@ port                dir    width    function
 ==================  =====  =======  ==============================================
 clk                 in     1        main clock, 889 ps
 rst_n               in     1        main reset, active low, asynchronous to clk
-pclk                in     1        APB clock, 5 ns to 20 ns, asynchronous to clk
+pclk                in     1        APB clock, 5 ns to 10 ns, asynchronous to clk
 presetn             in     1        APB reset, active low, asynchronous to pclk
 upd_valid           in     1        record offered
 upd_ready           out    1        record can be taken
@@ -310,7 +310,7 @@ domain leaves reset. The pclk side can take an acknowledge no later than the
 first ``pclk`` edge after ``rst_n`` falls, and a repeated access changes the
 read data no earlier than 27 clk cycles (24 ns) after that fall, so the data
 that the pclk side samples never changes under it while the ``pclk`` period
-is 20 ns at most. ``presetn`` sampled low at pclk edge ``m`` resets the other
+is 10 ns at most. ``presetn`` sampled low at pclk edge ``m`` resets the other
 pclk registers at edge ``m + 2``. ``apb_irq`` is not reset by ``presetn`` and
 keeps following IRQ_STATUS.
 

@@ -92,6 +92,15 @@ done``). On the new RTL all three orders pass on the RTL and the generic
 netlist. A bad input that clears the request by the synchronized
 ``presetn`` alone, with no hiding, fails with ``performed an access``.
 
+The APB port's completion after a reset was measured again on the new RTL,
+since the request is now made again after ``rst_n``. A probe bench (Icarus,
+RTL, not kept) made a read while the clk domain was in reset and released
+``rst_n`` at five phases against ``pclk``. ``apb_pready`` was seen 3.2 to
+4.1 pclk periods after the 15-cycle guard ended at a 5 ns ``pclk``, 4.3 to
+5.1 at 10 ns and 5.3 to 6.1 at 20 ns. The interface specification therefore
+gives ``pclk`` as 5 ns to 10 ns and says that such an access completes
+within six pclk cycles after the guard.
+
 What is left
 ------------
 

@@ -105,7 +105,7 @@ reason = "four-phase request and acknowledge, and the interrupt level, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_wdata", "u_apb.response_data", "u_apb.response_error"]
-reason = "held stable from before the request rises until after the acknowledge is seen; the pclk side samples response data only while its request is set, and either reset pin clears the request at the next pclk edge, at least 24 ns before a repeated access can change the data, which holds while the pclk period is 20 ns at most"
+reason = "held stable from before the request rises until after the acknowledge is seen; the pclk side samples response data only while its request is set, and either reset pin clears the request at the next pclk edge, at least 24 ns before a repeated access can change the data, which holds while the pclk period is 10 ns at most"
 
 # scan inputs in function
 [[crossing]]
