@@ -3,18 +3,18 @@ mub_part,bench_cycles,38911
 mub_part,bench_updates_per_kcycle,1000
 mub_part,bench_window_end_ns,26038.4
 mub_part,bench_window_start_ns,11473
-mub_part,cell_area_um2,4089.22
-mub_part,core_area_um2,18123.8
-mub_part,die_area_um2,18785.5
+mub_part,cell_area_um2,4057.37
+mub_part,core_area_um2,18064.1
+mub_part,die_area_um2,18725.3
 mub_part,excepted_endpoints,0
 mub_part,exceptions,2
-mub_part,hold_slack_ns,0.006465
+mub_part,hold_slack_ns,0.006301
 mub_part,period_ns,0.889
-mub_part,power_mw,73.2657
-mub_part,setup_slack_ns,0.117536
-mub_part,synth_cells,23432
+mub_part,power_mw,73.1234
+mub_part,setup_slack_ns,0.088626
+mub_part,synth_cells,23208
 mub_part,timed_endpoints,22314
-mub_part,wire_length_um,185509
+mub_part,wire_length_um,182384
 mub_top,bench_cycles,38911
 mub_top,bench_updates_per_kcycle,1000
 mub_top,bench_window_end_ns,26038.4
