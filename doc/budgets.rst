@@ -176,17 +176,18 @@ are scaled alike and rounded up.
 corner  top ports, from the top's       partition ports, from the            tolerance
         ``clk`` pin                     partition's ``clk`` pin
 ======  ==============================  ===================================  =========
-SS      439 ps                          230 ps                               30 ps
-TT      353 ps                          175 ps                               25 ps
-FF      305 ps                          124 ps                               20 ps
+SS      492 ps                          230 ps                               30 ps
+TT      386 ps                          175 ps                               25 ps
+FF      325 ps                          124 ps                               20 ps
 ======  ==============================  ===================================  =========
 
-The top's figures are the measured ones. The routed top at the present
-outline (run ``top-outline``) came out at 438.7 ps at the slow corner,
-353.2 ps at the typical and 304.5 ps at the fast (``make
-check-port-arrival``). The top of the previous outline (run
-``top-eco-slew``) had 472.4, 368.9 and 311.5 ps, and the plan first gave
-480, 360 and 295 ps. Its FF/SS ratio (0.66) is
+The top's figures are the measured ones. The routed top with the region
+trees under the trunk (run ``top-defects``) came out at 492.1 ps at the slow
+corner, 385.8 ps at the typical and 325.0 ps at the fast (``make
+check-port-arrival``). Its earlier tree at this outline (run
+``top-outline``) had 438.7, 353.2 and 304.5 ps, the top of the previous
+outline (run ``top-eco-slew``) 472.4, 368.9 and 311.5 ps, and the plan
+first gave 480, 360 and 295 ps. Its FF/SS ratio (0.66) is
 above the partition's (0.61) because more of its insertion is wire, so no
 change to the tree could meet both ends: a stage that makes the slow mean
 later makes the fast one later too. Against the first table,

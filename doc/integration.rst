@@ -9,11 +9,10 @@ the block must provide.
 Outline and pins
 ----------------
 
-The block is 458.03 x 304.56 um as signed off (run top-last). NW and NE
-partitions (223.0 x 84.24 um each) lie along the north edge and SW and SE
-along the south edge, with a 12.008 um channel between the two of a row,
-and the spine of 136.08 um runs between the rows. The flow now builds a
-11.96 um channel, and the next build will be 457.97 um wide. The pins are grouped by interface:
+The block is 457.97 x 304.02 um (run top-defects). NW and NE partitions
+(223.0 x 83.97 um each) lie along the north edge and SW and SE along the
+south edge, with an 11.96 um channel between the two of a row, and the spine
+of 136.08 um runs between the rows. The pins are grouped by interface:
 
 ==========  ==========  ==================================================
 edge        layers      pins
@@ -72,14 +71,13 @@ tolerance:
 ======  ==========================  =========
 corner  arrival at port registers   tolerance
 ======  ==========================  =========
-SS      439 ps                      30 ps
-TT      353 ps                      25 ps
-FF      305 ps                      20 ps
+SS      492 ps                      30 ps
+TT      386 ps                      25 ps
+FF      325 ps                      20 ps
 ======  ==========================  =========
 
-These arrivals are the means measured on the routed top at the present
-outline (run ``top-outline``, after its last repair, which changed no
-clock cell). A rebuild of the clock tree moves them, and they are measured
+These arrivals are the means measured on the routed top (run
+``top-defects``). A rebuild of the clock tree moves them, and they are measured
 again on each routed top.
 
 The derivation and the check that holds the layout to these figures are in

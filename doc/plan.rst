@@ -371,8 +371,8 @@ twins and multiplies them by the growth that a routed partition showed, 1.117
 (4,162 um2 of routed cells and taps over 3,726 um2 synthesized, run
 ``part-eco-slew``). The core is that area plus the SRAMs over 0.54, at a
 width of 223 um, rounded to the nearest row. The current RTL synthesizes to
-3,347 um2 of cells and 379 um2 of scan twins, so the partition is 223.0 x
-84.24 um (18,785.5 um2), and it routed at 54.0% (run ``part-outline``). The
+3,332 um2 of cells and 379 um2 of scan twins, so the partition is 223.0 x
+83.97 um (18,725 um2, run ``part-defects``). The
 width is chosen for the top's shape below. With the SRAM row and its
 keep-out at the outer edge, the logic band is about 38 um tall.
 
@@ -389,15 +389,12 @@ horizontal. The south partitions are the same abstract mirrored about x (MX).
 Top
 ~~~
 
-The top is 457.97 x 304.56 um (139,480 um2), 1.504 times as wide as tall.
-NW and NE sit along the north edge, SW and SE along the south edge, with
-11.96 um channels between the two of a row (12 um at most). The east
-partitions start on the last 0.048 um grid line within the channel. The
-databases of runs top-outline and top-last were built when the outline
-still rounded that line up, and have 12.008 um channels and a width of
-458.03 um. Two partitions
-of 223 um and the channel give the width, and two partitions of 84.24 um and
-the 136.08 um spine the height. The spine holds a north corridor of 26 um for
+The top is 457.97 x 304.02 um (139,233 um2), 1.506 times as wide as tall
+(run ``top-defects``). NW and NE sit along the north edge, SW and SE along
+the south edge, with 11.96 um channels between the two of a row (12 um at
+most). The east partitions start on the last 0.048 um grid line within the
+channel. Two partitions of 223 um and the channel give the width, and two
+partitions of 83.97 um and the 136.08 um spine the height. The spine holds a north corridor of 26 um for
 the NW and NE interface registers, a row of 84 um with the eight 256x128
 banks, and a south corridor of 26 um for SW and SE.
 

@@ -29,3 +29,7 @@ top-outline,route,-0.012,,-0.054,0,0,
 top-outline,eco,0.008,,-0.016,,,
 top-last,signoff,0.007,0.000,0.004,0,0,7185
 top-clock-trial,grt,-0.023,,-0.017,0,,
+part-defects,signoff,0.089,0.000,0.006,0,0,18725
+top-defects,grt,-0.018,,0.010,0,,
+top-defects,eco,0.005,,0.005,,,
+top-defects,signoff,0.008,0.000,0.005,0,0,139233

@@ -19,16 +19,16 @@ mub_top,bench_cycles,38911
 mub_top,bench_updates_per_kcycle,1000
 mub_top,bench_window_end_ns,26038.4
 mub_top,bench_window_start_ns,11473
-mub_top,cell_area_um2,7184.92
-mub_top,core_area_um2,139497
-mub_top,die_area_um2,139497
-mub_top,excepted_endpoints,557
+mub_top,cell_area_um2,7074.03
+mub_top,core_area_um2,139233
+mub_top,die_area_um2,139233
+mub_top,excepted_endpoints,585
 mub_top,exceptions,11
-mub_top,hold_slack_ns,0.00392
+mub_top,hold_slack_ns,0.005324
 mub_top,max_delays_ns,0.889
 mub_top,period_ns,0.889
-mub_top,power_mw,410.978
-mub_top,setup_slack_ns,0.006751
-mub_top,synth_cells,32468
-mub_top,timed_endpoints,33061
-mub_top,wire_length_um,1.07758e+06
+mub_top,power_mw,409.427
+mub_top,setup_slack_ns,0.007597
+mub_top,synth_cells,32521
+mub_top,timed_endpoints,33067
+mub_top,wire_length_um,1.07009e+06

@@ -59,3 +59,49 @@ top-clock-trial,mub_top,3_4_place_resized,5.26,14.07,8
 top-clock-trial,mub_top,3_5_place_dp,0.85,0.84,8
 top-clock-trial,mub_top,4_1_cts,5.64,8.56,8
 top-clock-trial,mub_top,5_1_grt,39.74,61.75,8
+part-defects,mub_part,1_1_yosys_canonicalize,0.06,0.06,8
+part-defects,mub_part,1_2_yosys,0.64,0.67,8
+part-defects,mub_part,1_synth,0.23,0.22,8
+part-defects,mub_part,2_1_floorplan,0.50,0.57,8
+part-defects,mub_part,2_2_floorplan_macro,0.23,0.23,8
+part-defects,mub_part,2_3_floorplan_tapcell,0.22,0.22,8
+part-defects,mub_part,2_4_floorplan_pdn,0.28,0.28,8
+part-defects,mub_part,3_1_place_gp_skip_io,0.27,0.27,8
+part-defects,mub_part,3_2_place_iop,0.25,0.25,8
+part-defects,mub_part,3_3_place_gp,2.59,6.31,8
+part-defects,mub_part,3_4_place_resized,0.98,1.38,8
+part-defects,mub_part,3_5_place_dp,1.00,1.30,8
+part-defects,mub_part,4_1_cts,1.64,2.93,8
+part-defects,mub_part,5_1_grt,3.50,16.17,8
+part-defects,mub_part,5_2_route,19.44,137.78,8
+part-defects,mub_part,5_3_fillcell,0.28,0.28,8
+part-defects,mub_part,5_4_eco,0.97,1.38,8
+part-defects,mub_part,5_4_eco_extract,0.44,0.44,8
+part-defects,mub_part,6_1_fill,0.21,0.21,8
+part-defects,mub_part,6_1_merge,0.11,0.10,8
+part-defects,mub_part,6_report,2.48,3.37,8
+top-defects,mub_top,1_1_yosys_canonicalize,0.08,0.08,8
+top-defects,mub_top,1_2_yosys,0.96,0.98,8
+top-defects,mub_top,1_synth,0.28,0.28,8
+top-defects,mub_top,2_1_floorplan,0.37,0.48,8
+top-defects,mub_top,2_2_floorplan_macro,0.28,0.28,8
+top-defects,mub_top,2_3_floorplan_tapcell,0.28,0.28,8
+top-defects,mub_top,2_4_floorplan_pdn,0.34,0.34,8
+top-defects,mub_top,3_1_place_gp_skip_io,0.29,0.29,8
+top-defects,mub_top,3_2_place_iop,0.28,0.28,8
+top-defects,mub_top,3_3_place_gp,5.17,12.26,8
+top-defects,mub_top,3_4_place_resized,5.42,16.71,8
+top-defects,mub_top,3_5_place_dp,0.78,0.78,8
+top-defects,mub_top,4_1_cts,6.68,12.12,8
+top-defects,mub_top,5_1_grt,51.49,79.94,8
+top-defects,mub_top,5_2_route,48.08,450.08,12
+top-defects,mub_top,5_3_fillcell,0.32,0.31,8
+top-defects,mub_top,5_4_5_3_fillcell_extract,0.67,0.67,8
+top-defects,mub_top,5_4_5_4_eco1_repair,7.98,16.77,8
+top-defects,mub_top,5_4_5_4_eco1_route,27.60,267.18,12
+top-defects,mub_top,5_4_5_4_eco1_skew,2.26,4.11,8
+top-defects,mub_top,5_5_route_last,5.06,9.83,8
+top-defects,mub_top,5_5_route_route,23.46,227.45,12
+top-defects,mub_top,6_1_fill,0.20,0.19,8
+top-defects,mub_top,6_1_merge,0.18,0.18,8
+top-defects,mub_top,6_report,4.64,4.96,8

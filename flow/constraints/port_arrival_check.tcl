@@ -17,11 +17,12 @@ set role [required ROLE]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # Stated mean clk arrival at the port registers, from the level's clk pin.
-# The top's figures are the routed top's measured means at the current
-# outline (run top-outline), which replaced those of the previous outline
-# (472, 369 and 312 ps) and the plan's 480, 360 and 295 ps (doc/budgets.rst).
+# The top's figures are the routed top's measured means with the region
+# trees under the trunk (run top-defects), which replaced those of the
+# earlier trees (439, 353 and 305 ps; 472, 369 and 312 ps) and the plan's
+# 480, 360 and 295 ps (doc/budgets.rst).
 set planned {
-    mub_top {slow 439 typical 353 fast 305}
+    mub_top {slow 492 typical 386 fast 325}
     mub_part {slow 230 typical 175 fast 124}
 }
 set stated [dict get $planned $level $role]
