@@ -140,23 +140,23 @@ marked open are listed in the README with their figures.
    * - C3
      - The committed ECO chain was not the one that made the signed-off database, and a trial of it stalled.
      - high
-     - The chain in flow/top_backend.mk (two repair rounds, the skew step and a last repair on the extraction) built the top with no hand step, and it passes sign-off. It has not yet run from a clean checkout in one make signoff, so this stays open.
-     - runs top-eco-chain-trial, top-outline, top-last (SIGNOFF PASS)
+     - The chain in flow/top_backend.mk (one repair round, the skew step and a last repair on the extraction) built the top from an empty build folder with no hand step but a restart of make between stages, and it passes sign-off. It has not yet run as one make signoff, so this stays open.
+     - runs top-eco-chain-trial, top-outline, top-last, top-defects (SIGNOFF PASS)
    * - C4
      - Closure rested on six ECO rounds after detailed routing: setup -110 ps at SS and 347 slew pins on the routed wires, the tree balanced only after routing.
      - high
      - The global route's wire capacitance follows sign-off's extraction (M5, M6, M7), slew is repaired at global route with a 16% margin, the bank registers stand beside their bank's pins, and the tree is built on realistic clock wires and balanced on the router's wires before repair.
-     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels 166.1 ps at SS after routing (run top-last, open), because the tree stage's trial global route misjudges its branches; the committed region trees under a scripted trunk spread 62 to 69 ps on calibrated trial routes and are not routed yet (run top-clock-trial)
+     - run top-outline: before the ECO rounds setup -7.1 ps and 26 slew pins on the extraction (previous top -110.3 ps and 347); skew across both levels 166.1 ps at SS after routing (run top-last), because the tree stage's trial global route misjudged its branches; the region trees under a scripted trunk give 64.3 ps at SS and 55.9 ps at FF after routing, with insertion 524.1 ps (run top-defects)
    * - C5
      - Margins were thin: top setup +0.75 ps at SS, hold +5.1 ps at FF, flat hold +1.4 ps, port registers 42.4 of 44.45 ps.
      - medium
-     - open. The last repair holds 15 ps at partition pins, where the partition's view reads hold up to 8.5 ps better than flat timing. Run top-last has setup +6.8 ps, hold +3.9 ps at FF, flat hold +4.3 ps and port registers 43.5 ps.
-     - README, Open work; run top-last
+     - open. The last repair holds 15 ps at partition pins, where the partition's view reads hold up to 8.5 ps better than flat timing. Run top-defects has setup +7.6 ps, hold +5.3 ps at FF, flat hold +5.3 ps and port registers 28.7 ps.
+     - README, Open work; runs top-last, top-defects
    * - C6
      - make signoff took longer than a working session.
      - medium
      - open. The partition's sign-off now runs beside the top's build, the top routes on 12 threads and every step's wall time is recorded; the top took 68 min in global route, 75 min in detailed route and 54 min for each ECO round. The chain now runs one repair round and the last repair instead of two rounds, and the new tree needed 1,759 hold buffers at global route instead of 3,238 on a trial.
-     - runs/stage_times.csv (part-outline, top-outline, top-last); runs top-last and top-clock-trial
+     - runs/stage_times.csv (part-outline, top-outline, top-last, part-defects, top-defects: the top took 193 min in the flow, with global route 51 min, detailed route 48 min and the ECO round's route 28 min on 12 threads); runs top-last, top-clock-trial and top-defects
    * - C7
      - Nine of the top's mutants survived with no record of them.
      - medium

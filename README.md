@@ -10,56 +10,48 @@ pipeline stages of the host DMA engine's 288-bit bus. The library is ASAP7 and
 the main clock is 1.125 GHz (889 ps) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![mub_top at the current outline, routed and signed off (run top-last)](runs/pictures/mub_top_final.png)
+![mub_top routed and signed off (run top-defects)](runs/pictures/mub_top_final.png)
 
-**Status: both levels pass sign-off, and two targets are still missed.**
-`mub_part` gives SIGNOFF PASS with 28 checks (run part-outline) and
-`mub_top` SIGNOFF PASS with 29 (run top-last, the routed top of run
-top-outline after its last repair). The project's own checks miss two
-targets at the top: clock skew across both levels is 166.1 ps at SS against
-100 ps, and the channels between partitions are 12.008 um against 12 um.
-Both are in `signoff/pending`, and both need a new top from the floorplan
-on. The design is therefore not signed off to its requirements, and
-`make signoff` has not been run from a clean checkout at this outline.
-
-The flow at this commit is ahead of the signed-off databases: the channel is
-rounded down to 11.96 um, the top's clock tree is built as region trees
-under a scripted trunk, and the ECO chain drops its second round. These
-were tried on a floorplan, on trial routes of the tree stage and on a copy
-of the routed top (runs top-clock-trial and top-last), not yet in a full
-build, so the next `make signoff` rebuilds the top from the floorplan.
+**Status: both levels pass sign-off, and every target is met.**
+`mub_part` gives SIGNOFF PASS with 28 checks (run part-defects) and
+`mub_top` SIGNOFF PASS with 29 (run top-defects), both rebuilt from the RTL
+at commit 0da67c9, which mends four defects at the ports (a lowered batch
+timeout, R and B errors in one cycle, AXI valids in reset, an APB access at
+power-up; `runs/rtl-port-defects.rst`). The project's own checks all pass on
+these databases, and `signoff/pending` is empty. The build ran stage by
+stage on a machine with `build/` empty, not as one `make signoff`, and the
+hand-off folder has not been made from it (see Open work).
 
 ## Targets and results
 
-Partition figures come from its sign-off run on run part-outline (commit
-a8e5b29). Top figures come from the sign-off run and the own checks on run
-top-last (flow at commit bf69d3b, which adds the last repair to the chain
-that built top-outline). The SRAM models are typical only, so every figure
+Partition figures come from its sign-off run on run part-defects, top figures
+from the sign-off run and the own checks on run top-defects
+(`runs/top-defects.rst`). The SRAM models are typical only, so every figure
 that rests on them is an estimate.
 
-| target | bar | partition (part-outline) | top (top-last) | state |
+| target | bar | partition (part-defects) | top (top-defects) | state |
 |---|---|---|---|---|
-| setup at SS with OCV, clk 889 ps | >= 0 | +117.5 ps | +6.8 ps; flat across both levels +33.0 ps between internal pins | met |
-| hold at SS, TT, FF | >= 0 | +6.5 ps at FF | +8.0, +8.2, +3.9 ps; flat +4.3 ps at FF | met |
-| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | met in sign-off; port arrival at 439, 353, 305 ps passes | met |
+| setup at SS with OCV, clk 889 ps | >= 0 | +88.6 ps | +7.6 ps; flat across both levels +15.6 ps between internal pins | met |
+| hold at SS, TT, FF | >= 0 | +29.2, +15.4, +6.3 ps | +18.3, +12.0, +5.3 ps; flat +5.3 ps at FF | met |
+| port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | met in sign-off; port arrival at 492, 386, 325 ps passes | met |
 | throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | same bench | met |
 | merge word read | 6 cycles | 6 | | met |
-| sort | under 2,048 cycles | 1,750 | | met |
-| insertion delay across both levels | 595 ps | partition 197 ps | 565.0 ps at SS | met |
-| skew across both levels | 100 ps | partition 27.7 ps | 166.1 ps at SS, 132.8 ps at FF (spine sinks 399 to 565 ps at SS) | missed |
-| port registers near the mean arrival | 44.45 ps (5%) | 13.6 ps | 43.5 ps | met |
-| hold buffers | under 10% of cell area | 4.44% | 5.41% | met |
+| sort | under 2,048 cycles | 1,760 (sts_batch to first pg_req) | | met |
+| insertion delay across both levels | 595 ps | | 524.1 ps at SS | met |
+| skew across both levels | 100 ps | | 64.3 ps at SS, 55.9 ps at FF | met |
+| port registers near the mean arrival | 44.45 ps (5%) | 15.1 ps | 28.7 ps | met |
+| hold buffers | under 10% of cell area | 4.44% | 4.74% | met |
 | partition utilization | 54% | 54.0% (54 +- 0.5 checked) | | met |
-| outline | partition at most 18,800 um2, top at most 140,000 um2, about 1.5 wide to tall | 18,785.5 um2 | 139,497 um2, 1.504 | met |
-| channels between partitions | 12 um at most | | 12.008 um | missed |
+| outline | partition at most 18,800 um2, top at most 140,000 um2, about 1.5 wide to tall | 18,725 um2 | 139,233 um2, 1.506 | met |
+| channels between partitions | 12 um at most | | 11.96 um | met |
 | routing layers | partition M1 to M6, top to M7, M8/M9 power | M2 to M6 | M2 to M7 | met |
-| SLVT | 35% of cells at most | 17.51% | 12.79% | met |
-| static IR drop | 1.5% per level | 1.33% | 0.90% | met |
-| slew, capacitance | Liberty | met | met | met |
+| SLVT | 35% of cells at most | 17.35% | 18.52% | met |
+| static IR drop | 1.5% per level | 1.31% | 0.82% | met |
+| slew, capacitance | Liberty | met | met (worst 319.4 of 320 ps) | met |
 | DRC, LVS | clean | 0, pass | 0, pass | met |
-| final netlist against the RTL | proved | proved | proved, every compare point | met |
-| scan | chains flush | 2 chains | 9 chains flush (`scripts/scan_shift.py`) | met |
-| cells | partition 38,000, top 34,000 | 23,432 synthesized | 32,468 synthesized | met |
+| final netlist against the RTL | proved | proved | proved | met |
+| scan | chains flush | 2 chains | 9 chains flush (`scripts/scan_shift.py`); 7 flops with asynchronous set or reset stay out | met |
+| cells | partition 38,000, top 34,000 | 23,208 synthesized | 32,521 synthesized | met |
 
 ## Layout of the repository
 
@@ -103,34 +95,21 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- Clock skew across both levels is 166.1 ps at SS and 132.8 ps at FF
-  (`make check-clocks`, run top-last). The tree is balanced at the tree
-  stage on a trial global route, which reads trunk and branch nets up to
-  64 ps slower than the routed extraction, and by a different amount on each
-  branch, so the balance does not survive routing (`runs/top-last.rst`).
-- The channels between the partitions are 12.008 um, 8 nm over the limit:
-  the outline rounded the east partitions' x up to the 0.048 um grid.
-- Both need a new top from the floorplan on, with the committed fixes.
-  The new tree spreads 62 to 69 ps at SS across both levels on trial routes,
-  with insertion 560 to 578 ps against 595. The committed flow rebuilt the
-  top through global route in a scratch build: 11.96 um channels, all sinks
-  within 518.8 to 574.7 ps at SS at the tree stage, no overflow, and 1,095
-  hold endpoints instead of 1,850 (`runs/top-clock-trial.rst`). Detailed
-  routing has not run on it, so its skew on routed wires is unmeasured.
-- `make signoff` from a clean checkout has not run at this outline. The
-  build of top-outline and top-last spent 68 minutes in global routing (47
-  in hold repair), 75 in detailed routing, two ECO rounds of about 54
-  minutes, the last repair (55 minutes) and 38 minutes of sign-off. The
-  committed chain drops one round, and the new tree needed 1,759 hold
-  buffers at global route instead of 3,238 on a trial.
-- The partition's port budgets are not held in all four placements on
-  run top-last, though flat timing passes on every boundary path
-  (`doc/budgets.rst`, Budgets in the four placements).
-- Margins are thinner than the project's aims of +10 ps setup at SS and
-  +5 ps hold at FF: setup +6.8 ps, hold +3.9 ps at FF, flat hold +4.3 ps at
-  FF, port registers 43.5 ps against 44.45.
-- The top's mutant check leaves control mutant 94 alive (flush commands one
-  cycle early, which the interface allows); seven other survivors are shown
+- `make signoff` has not run as one command from a clean checkout, so
+  release 1.0 is not cut. Run top-defects built both levels stage by stage
+  from empty: 36 min for the partition and 193 min for the top in the flow
+  (`runs/stage_times.csv`), and about 30 min for each sign-off run.
+- `make handoff` has not run on these databases. The hand-off folder, the
+  flat timing and clock reports per path group and the partition's budgets
+  in its four placements (`doc/budgets.rst`) are still those of run
+  top-last, where the per-placement budgets were not held.
+- The finishing stage removes 32 V8 arrays that the grid generator put on a
+  32 nm overlap between the east partitions' M8 straps and a channel M9
+  strap. The grid script should keep those straps apart; that needs a new
+  floorplan.
+- Margins are under the project's aims of +10 ps setup at SS and +5 ps hold
+  at FF: setup +7.6 ps, hold +5.3 ps at FF, and the worst data slew is
+  319.4 ps against 320.
+- The top's mutant check leaves control mutant 95 alive (flush commands one
+  cycle early, which the interface allows); six other survivors are shown
   unable to change an output (`runs/top-mutants.rst`).
-- The hand-off (`make handoff`) ran on run top-last; release 1.0 waits for
-  a `make signoff` run from a clean checkout.
