@@ -173,8 +173,9 @@ register's value at the time the clk domain performs the access. Unmapped addres
 ``IRQ_STATUS`` that are set, carried to pclk by a two-flop synchronizer.
 
 ``apb_pready`` rises four or five pclk cycles after the setup phase. An
-access made while the clk domain is in reset completes within six pclk cycles
-after the 15-cycle guard (see Resets). ``apb_pslverr`` is 0 outside the
+access made while the clk domain is in reset, or in the 15 clk cycles after it
+leaves reset, completes within six pclk cycles after the 15-cycle guard (see
+Resets). ``apb_pslverr`` is 0 outside the
 completing cycle. ``apb_prdata`` changes only in the completing cycle of an
 access, to the register's value at the access (for a write, its value before
 the write). A write to a read-only register is ignored without an error,
@@ -419,8 +420,10 @@ its grant. ``mem_addr`` and ``mem_wdata`` are undefined while ``mem_req`` is 0,
 and ``mem_wdata`` is undefined on reads. There is no read tag, so a return at
 any edge other than the sixth corrupts the page.
 
-``sts_flushed`` rises two edges after nothing is held and the page is released,
-and falls two edges after ``cfg_flush`` falls. An empty partition raises
-``sts_flushed`` two edges after the edge that samples ``cfg_flush`` high. A flush closes the partial batch only once the
+When records are still to be merged at ``cfg_flush``, ``sts_flushed`` rises
+five edges after the partition's last ``pg_rel``, in the cycle in which
+``sts_idle`` rises. An empty partition raises ``sts_flushed`` two edges after
+the edge that samples ``cfg_flush`` high. ``sts_flushed`` falls two edges after
+``cfg_flush`` falls. A flush closes the partial batch only once the
 input queue is empty. ``sts_idle`` is 0 in reset and for a few cycles after it,
 lags by one cycle, and counts records in the input queue as held.
