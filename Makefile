@@ -25,7 +25,7 @@ include scripts/handoff.mk
 
 test: ci
 
-ci: lock pytest bench place-part synth-top early check-floorplan
+ci: lock pytest bench check-part-flush place-part synth-top early check-floorplan
 
 lock:
 	signoff lock

@@ -7,10 +7,11 @@ Own checks
 The signoff command judges each level on its own, and the top sees the
 partitions only through their Liberty views. Flat timing, the clock tree
 across both levels, the assembled floorplan, the state of the ports after
-reset and the cell mix need scripts of our own. ``scripts/checks.mk`` holds
-their targets, and ``make checks`` runs all seven once the top Makefile
-includes it. Every script prints its figures and ends with a line that reads
-PASS or FAIL, and it exits non-zero on FAIL. A missing input, a report that
+reset, the cell mix and the flush timing at the partition ports need scripts
+of our own. ``scripts/checks.mk`` holds their targets, and ``make checks``
+runs all eight once the top Makefile includes it. Every script prints its
+figures and ends with a line that reads PASS or FAIL, and it exits non-zero
+on FAIL. A missing input, a report that
 cannot be read or a crashed tool also ends in FAIL.
 
 =========================  ===========================  ====================================  ==================
@@ -32,6 +33,9 @@ check-scan-in              ``scan_in_fanout.py``        sinks of the scan_in por
 check-port-arrival         ``port_arrival.sh``,         port slack with the neighbours        no negative slack
                            ``port_arrival_check.tcl``   clocked at the stated arrival +-
                                                         tolerance, each level at SS, TT, FF
+check-part-flush           ``part_flush_check.py``,     ``sts_flushed`` edges at every        every rule in
+                           ``part_flush_check.sv``,     partition instance, in the 12         every run
+                           ``part_flush_bind.sv``       bench runs of the top
 handoff                    ``handoff.py``,              hand-off folder: views, flat timing   complete inputs
                            ``flat_report.tcl``,         by path group and at the partition    and reports (see
                            ``clock_groups.tcl``,        boundary, clock groups, manifest      `Hand-off`_)
@@ -53,6 +57,7 @@ variable                   default                                         used 
 ``FLAT_TOP_PARASITICS``    ``build/signoff/mub_top/parasitics``            flat timing, clock groups
 ``RESET_X_NETLISTS``       both final netlists (empty: RTL only)           reset simulation
 ``CHECKS_OUT``             ``build/checks``                                logs and reports
+``PART_FLUSH_OUT``         ``build/part_flush_check``                      flush timing, build and logs
 ``CHECKS_THREADS``         3                                               sta
 =========================  ==============================================  =====================================
 
@@ -239,6 +244,97 @@ what lies behind it. ``--plant`` ties one flop's D pin to ``scan_in[0]`` in
 memory, which the check must report (``make check-scan-in``; case
 ``scan_in_planted_d``).
 
+Partition flush timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (section Partition ports) gives the edge at
+which ``sts_flushed`` rises and falls. With records still to be merged at
+``cfg_flush`` it rises five edges after the last ``pg_rel``, in the cycle in
+which ``sts_idle`` rises. An empty partition raises it two edges after the
+edge that samples ``cfg_flush`` high, and it falls two edges after
+``cfg_flush`` falls. These edges are seen only at the ports of ``mub_part``
+inside ``mub_top``. The sign-off design check refuses a bench that refers to
+signals inside the design or binds into it, and the sign-off mutants run on
+a flattened netlist, so the sign-off bench cannot hold this check and we keep
+it as an own check.
+
+``tests/part_flush_check.sv`` watches the ports of one partition, and
+``tests/part_flush_bind.sv`` binds it into every ``mub_part`` instance by
+port name. ``part_flush_check.py`` builds the bench of ``designs/mub_top.json``
+with these two files added, with the Verilator options of ``tb/Makefile``
+and ``-j 2``, and runs the 12 runs of the design file. ``--patch`` applies a
+change to a copy of ``rtl/`` first, so a bad input never touches the
+checkout. Edge F below is the edge that samples ``cfg_flush`` high.
+
+===========================================  ================================================
+event                                        rule
+===========================================  ================================================
+``sts_flushed`` rises, records to merge      five edges after the last ``pg_rel``, and
+                                             ``sts_idle`` rises at the same edge
+``sts_flushed`` rises, empty partition       at F + 2, with ``sts_idle`` at 1
+``cfg_flush`` falls after ``sts_flushed``    ``sts_flushed`` falls exactly two edges later
+``cfg_flush`` high after ``sts_flushed``     ``sts_flushed`` stays 1, no ``pg_rel``
+``cfg_flush`` low for more than two edges    ``sts_flushed`` is 0
+``pg_gnt`` and ``pg_rel``                    one release for each grant, a grant only with
+                                             ``pg_req``
+end of the run                               no flush waiting for ``sts_flushed``
+===========================================  ================================================
+
+The ports do not show whether records were held at F. A flush therefore
+counts as one with records when its last ``pg_rel`` came at F - 2 or later.
+A merge that released its page at F - 2 or F - 1 still holds its buffer at F
+and finishes five edges after that release, so both rules then give the same
+edge. A flush that ``cfg_flush`` or ``rst_n`` ends before ``sts_flushed``
+rises is counted as cut short and is not judged. The top lowers
+``cfg_flush`` that early only in its own reset. Because ``sts_idle`` is 0
+for a few cycles after reset, the empty partition's ``sts_idle`` rule starts
+once ``sts_idle`` has been 1.
+
+Each checker prints its errors as ``ERROR`` lines and its counts in a final
+block. A run passes when it ends with BENCH PASS, no checker error is
+printed and all four instances print their counts. The check passes when
+every run passes and each partition has judged at least one flush with
+records and one empty flush over all runs together. A missing tool, a failed
+build, a crash or a run past the 40 s of the design file ends in FAIL.
+
+In run rtl-part-flush (``runs/rtl-part-flush.rst``) every run passed on the
+RTL of commit 2a5e161. The counts below are summed over the four partitions,
+and the runs took 5 s together. The build takes about 8 minutes, nearly all
+of it in one 21 MB C++ file of the bench.
+
+==========================================  =======  ============  =====
+run                                         flushes  with records  empty
+==========================================  =======  ============  =====
+``workload``                                8        8             0
+``data``                                    4        4             0
+``sort``                                    4        4             0
+``evict``, seed 1                           40       25            15
+``backpressure``, seed 2                    8        8             0
+``hot``                                     64       22            42
+``parity``                                  12       9             3
+``axi_error``, seed 5                       24       16            0
+``flush``                                   104      41            63
+``apb``, seed 3                             0        0             0
+``reset``, seed 4                           4        4             0
+``reset``, seed 6, random reset values      4        4             0
+==========================================  =======  ============  =====
+
+Each partition saw 69 flushes and judged 67 of them and their 67 falls. The
+other two, in ``axi_error``, were cut short by the resets that the run
+applies after its AXI errors.
+
+With ``command_sent`` of ``mub_part_ctrl`` built from ``fill_open`` alone,
+which is the top's control mutant 95 of run top-mutants and survives the
+sign-off bench, the 11 runs that flush fail and only ``apb`` passes. The
+bench still ends every run with BENCH PASS, but each of the 145 flushes with
+records reports ``sts_flushed rose 4 edges after the last pg_rel, expected
+5`` (case ``part_flush_command_sent.patch``).
+
+The check sees only what the bench does, and it runs on the RTL alone. A
+partition that lost its records and raised ``sts_flushed`` at F + 2 with
+``sts_idle`` at 1 would pass it, and the scoreboard of the bench has to
+catch the lost records.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -251,6 +347,7 @@ case                                       check                must report
 =========================================  ===================  =======================================
 ``reset_x_rready_no_reset.patch``          reset simulation     ``m_axi_rready is x``
 ``apb_powerup_request_preset_only.patch``  power-up simulation  ``performed an access``
+``part_flush_command_sent.patch``          partition flush      ``edges after the last pg_rel``
 ``cell_mix_slvt_swap.py``                  cell mix             SLVT share (100%)
 ``floorplan_wide_channel.py``              floorplan figures    north and south channels (15.0 um)
 ``floorplan_extra_async_flop.py``          floorplan check      flops outside the chains (one too many)

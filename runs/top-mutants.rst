@@ -162,3 +162,12 @@ new    table above  change
 Mutant 95 is mutant 94 above and stays alive for the same reason. The
 equivalence of the other six rests on the reasoning of the table above; the
 output-hash rerun was not repeated on this draw.
+
+Mutant 95 and the flush edges
+-----------------------------
+
+Since the interface specification states the edges of ``sts_flushed``
+exactly, the own check ``make check-part-flush`` catches mutant 95's change
+at the partition ports (``runs/rtl-part-flush.rst``). The sign-off mutant
+check still counts it as a survivor, because it runs the sign-off bench on a
+flattened netlist and that bench may not reach inside the design.

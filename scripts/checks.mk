@@ -23,9 +23,11 @@ RESET_X_NETLISTS ?= $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
-.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival check-own-cases
+.PHONY: checks check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival \
+        check-part-flush check-own-cases
 
-checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival
+checks: check-flat check-clocks check-floorplan-figures check-reset-x check-cells check-scan-in check-port-arrival \
+        check-part-flush
 
 # One sta session per mode and corner. The SPEF of a corner is the one that
 # signoff extracted for it: SS for slow, FF for fast.
@@ -102,6 +104,13 @@ check-port-arrival:
 	done; \
 	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; echo PASS
 
+# Flush timing at the partition ports in every bench run of the top. The
+# checker is bound into mub_part, which the sign-off bench may not do.
+PART_FLUSH_OUT ?= $(CHECKS_ROOT)/build/part_flush_check
+
+check-part-flush:
+	python3 $(CHECKS_ROOT)/scripts/part_flush_check.py --out $(PART_FLUSH_OUT)
+
 # Bad inputs from tests/cases. Each must make its check fail for the stated
 # reason, which the pattern after the command finds in the output.
 CASE_PART_ODB ?= $(CHECK_PART_ODB)
@@ -118,6 +127,8 @@ check-own-cases:
 	  --patch $(CHECKS_ROOT)/tests/cases/reset_x_rready_no_reset.patch,m_axi_rready is x,reset_x_rready_no_reset)
 	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/reset_xsim.py --generic --bench $(CHECKS_ROOT)/tests/apb_powerup_tb.sv \
 	  --out $(CHECKS_OUT)/cases/apb_powerup --patch $(CHECKS_ROOT)/tests/cases/apb_powerup_request_preset_only.patch,performed an access,apb_powerup_request_preset_only)
+	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/part_flush_check.py --out $(CHECKS_OUT)/cases/part_flush \
+	  --patch $(CHECKS_ROOT)/tests/cases/part_flush_command_sent.patch,edges after the last pg_rel,part_flush_command_sent)
 	@openroad -python -no_splash -exit $(CHECKS_ROOT)/tests/cases/cell_mix_slvt_swap.py \
 	  $(CASE_PART_ODB) $(CHECKS_OUT)/cases/cell_mix_slvt.odb > /dev/null
 	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py \
