@@ -21,7 +21,7 @@ check-flat                 ``flat_timing.tcl``          worst setup and hold sla
                                                         per mode and corner
 check-clocks               ``clock_groups.tcl``         insertion delay per sink group,       595 ps, 100 ps
                                                         skew across both levels, per corner
-check-floorplan-figures    ``floorplan_figures.py``     partition utilization,                54% +- 2, 12 um
+check-floorplan-figures    ``floorplan_figures.py``     partition utilization,                54% +- 0.5, 12 um
                                                         channel between the partitions
                                                         of a row
 check-reset-x              ``reset_xsim.py``            control outputs after reset,          never X or Z
@@ -40,6 +40,8 @@ handoff                    ``handoff.py``,              hand-off folder: views, 
                            ``flat_report.tcl``,         by path group and at the partition    and reports (see
                            ``clock_groups.tcl``,        boundary, clock groups, manifest      `Hand-off`_)
                            ``gds_assembly.py``
+check-budgets              ``budget_check.py``          outside delay at each partition       within the
+                                                        port, per placement, SS and FF        partition's budget
 =========================  ===========================  ====================================  ==================
 
 The inputs are make variables. Their defaults are the flow's final databases
@@ -438,6 +440,14 @@ each level's final database and abstract views from the flow's results folder
 and the netlist, SPEF and constraints from that level's sign-off run, then
 writes the flat timing report, the clock report, a summary of both and a
 manifest. Nothing in the folder is committed, and every run empties it first.
+Its last step, also ``make check-budgets`` on its own, reads the partition
+boundary table of ``summary.rpt`` and fails when an outside delay lies
+outside the partition's port budget in any placement, or when a row of the
+32 (four placements, setup and hold, in and out, SS and FF) is missing or
+cannot be read. On release 1.0 it fails with 7 misses
+(``runs/release-1.0.rst``), and ``tests/test_budget_check.py`` runs it on
+that summary, on the same summary with every margin made positive, and on
+copies with a row, the section or a line damaged.
 
 ==================================  ===============================================================
 file                                source

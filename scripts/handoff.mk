@@ -37,6 +37,13 @@ handoff: $(HANDOFF_FLAT) $(HANDOFF_CLOCKS)
 	  --corners $(HANDOFF_CORNERS) --boundary-corners $(HANDOFF_BOUNDARY_CORNERS) \
 	  --clock-corners $(HANDOFF_CLOCK_CORNERS)
 	python3 $(CHECKS_ROOT)/scripts/handoff.py manifest --root $(CHECKS_ROOT) --out $(HANDOFF_DIR)
+	python3 $(CHECKS_ROOT)/scripts/budget_check.py $(HANDOFF_DIR)/summary.rpt --corners $(HANDOFF_BOUNDARY_CORNERS)
+
+# The partition's budgets must hold in every placement, on the summary as it
+# stands.
+.PHONY: check-budgets
+check-budgets:
+	python3 $(CHECKS_ROOT)/scripts/budget_check.py $(HANDOFF_DIR)/summary.rpt --corners $(HANDOFF_BOUNDARY_CORNERS)
 
 # Views of both levels. It empties the folder first, so every report below
 # comes after it.
