@@ -131,26 +131,32 @@ Budgets in the four placements
 
 ``make handoff`` measures, for each placement, the outside delay that the
 top gives every partition port, counted from the partition's own mean clock
-arrival, and sets it against the table above. On the routed top of run
-``top-last`` the budgets are not held. The worst cases per corner are:
+arrival, and sets it against the table above. On release 1.0 the budgets
+are not held in all four placements. Seven of the 32 worst cases miss:
 
 =======  =========  ================================  ===========================
 corner   placement  port and check                    outside delay against budget
 =======  =========  ================================  ===========================
-SS       SW         ``pg_rel`` output, setup          427.6 ps against 400 ps
-SS       NE         ``rst_n`` input, hold             -13.9 ps against 20 ps
-FF       NE         ``rst_n`` input, hold             -28.6 ps against 20 ps
-FF       SW         ``mem_wdata[39]`` output, hold    -29.7 ps against -25 ps
+SS       NW         ``mem_wdata[100]`` output, hold   -38.9 ps against -25 ps
+SS       NE         ``mem_rdata[121]`` input, setup   439.8 ps against 400 ps
+SS       NE         ``pg_seg[13]`` output, hold       -36.7 ps against -25 ps
+SS       SW         ``in_valid`` input, hold          11.8 ps against 20 ps
+FF       NE         ``pg_seg[2]`` output, hold        -26.8 ps against -25 ps
+FF       SW         ``in_data[16]`` input, hold       -5.0 ps against 20 ps
+FF       SE         ``cfg_timeout[7]`` input, hold    -11.8 ps against 20 ps
 =======  =========  ================================  ===========================
 
-Flat timing across both levels still passes on every one of these paths
-(worst +4.3 ps of hold at FF), because the partition keeps more margin
-inside than its budget claims. The misses come from the clock tree. On that
-top the partitions' flops are clocked 23 to 50 ps later on average than the
-corridor registers that face them, where the budgets assume the same
-arrival. The table is in ``runs/top-last-handoff.rst``. It must be measured
-again on a top whose tree feeds the partition pins early by their own
-insertion.
+Flat timing across both levels still passes on every boundary path (worst
++164.2 ps of setup at SS and +13.8 ps of hold at FF), because the partition
+keeps more margin inside than its budget claims. The misses come from the
+clock of the corridor registers. At SS the partitions' flops are clocked at
+a mean of 487.1 ps (NW), 489.0 ps (NE), 501.7 ps (SW) and 509.0 ps (SE), and
+the corridor registers that face them spread from 463.2 to 518.1 ps, where
+the budgets assume the arrival of the partition they face. The table is in
+``runs/release-1.0-handoff.rst``. The budgets will hold once the corridor
+registers of each partition are clocked at that partition's own mean, or
+once the budgets are derived from the four placements with margin and the
+partition is closed to them.
 
 Clock arrival at the neighbours
 -------------------------------

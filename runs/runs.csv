@@ -33,3 +33,4 @@ part-defects,signoff,0.089,0.000,0.006,0,0,18725
 top-defects,grt,-0.018,,0.010,0,,
 top-defects,eco,0.005,,0.005,,,
 top-defects,signoff,0.008,0.000,0.005,0,0,139233
+release-1.0,signoff,0.008,0.000,0.005,0,0,139233

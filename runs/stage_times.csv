@@ -105,3 +105,49 @@ top-defects,mub_top,5_5_route_route,23.46,227.45,12
 top-defects,mub_top,6_1_fill,0.20,0.19,8
 top-defects,mub_top,6_1_merge,0.18,0.18,8
 top-defects,mub_top,6_report,4.64,4.96,8
+make-signoff,mub_part,1_1_yosys_canonicalize,0.04,0.04,8
+make-signoff,mub_part,1_2_yosys,0.45,0.47,8
+make-signoff,mub_part,1_synth,0.17,0.17,8
+make-signoff,mub_part,2_1_floorplan,0.37,0.43,8
+make-signoff,mub_part,2_2_floorplan_macro,0.17,0.17,8
+make-signoff,mub_part,2_3_floorplan_tapcell,0.16,0.16,8
+make-signoff,mub_part,2_4_floorplan_pdn,0.17,0.17,8
+make-signoff,mub_part,3_1_place_gp_skip_io,0.16,0.16,8
+make-signoff,mub_part,3_2_place_iop,0.16,0.16,8
+make-signoff,mub_part,3_3_place_gp,1.76,4.54,8
+make-signoff,mub_part,3_4_place_resized,0.68,0.96,8
+make-signoff,mub_part,3_5_place_dp,0.65,0.85,8
+make-signoff,mub_part,4_1_cts,1.08,1.98,8
+make-signoff,mub_part,5_1_grt,2.37,10.95,8
+make-signoff,mub_part,5_2_route,13.64,97.12,8
+make-signoff,mub_part,5_3_fillcell,0.19,0.19,8
+make-signoff,mub_part,5_4_eco,0.71,0.96,8
+make-signoff,mub_part,5_4_eco_extract,0.28,0.28,8
+make-signoff,mub_part,6_1_fill,0.17,0.17,8
+make-signoff,mub_part,6_1_merge,0.07,0.07,8
+make-signoff,mub_part,6_report,1.49,2.02,8
+make-signoff,mub_top,1_1_yosys_canonicalize,0.05,0.05,8
+make-signoff,mub_top,1_2_yosys,0.55,0.57,8
+make-signoff,mub_top,1_synth,0.17,0.17,8
+make-signoff,mub_top,2_1_floorplan,0.23,0.31,8
+make-signoff,mub_top,2_2_floorplan_macro,0.18,0.18,8
+make-signoff,mub_top,2_3_floorplan_tapcell,0.18,0.18,8
+make-signoff,mub_top,2_4_floorplan_pdn,0.20,0.20,8
+make-signoff,mub_top,3_1_place_gp_skip_io,0.17,0.17,8
+make-signoff,mub_top,3_2_place_iop,0.18,0.18,8
+make-signoff,mub_top,3_3_place_gp,3.45,8.82,8
+make-signoff,mub_top,3_4_place_resized,3.10,10.09,8
+make-signoff,mub_top,3_5_place_dp,0.45,0.45,8
+make-signoff,mub_top,4_1_cts,3.84,6.96,8
+make-signoff,mub_top,5_1_grt,29.20,47.51,8
+make-signoff,mub_top,5_2_route,31.51,293.39,12
+make-signoff,mub_top,5_3_fillcell,0.22,0.21,8
+make-signoff,mub_top,5_4_5_3_fillcell_extract,0.48,0.48,8
+make-signoff,mub_top,5_4_5_4_eco1_repair,5.43,11.10,8
+make-signoff,mub_top,5_4_5_4_eco1_route,20.64,196.17,12
+make-signoff,mub_top,5_4_5_4_eco1_skew,1.52,2.71,8
+make-signoff,mub_top,5_5_route_last,3.81,7.13,8
+make-signoff,mub_top,5_5_route_route,19.88,191.46,12
+make-signoff,mub_top,6_1_fill,0.18,0.18,8
+make-signoff,mub_top,6_1_merge,0.18,0.18,8
+make-signoff,mub_top,6_report,4.52,4.77,8

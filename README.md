@@ -10,30 +10,35 @@ pipeline stages of the host DMA engine's 288-bit bus. The library is ASAP7 and
 the main clock is 1.125 GHz (889 ps) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![mub_top routed and signed off (run top-defects)](runs/pictures/mub_top_final.png)
+![mub_top of release 1.0, routed and signed off](runs/pictures/mub_top_final.png)
 
-**Status: both levels pass sign-off, and every target is met.**
-`mub_part` gives SIGNOFF PASS with 28 checks (run part-defects) and
-`mub_top` SIGNOFF PASS with 29 (run top-defects), both rebuilt from the RTL
-at commit 0da67c9, which mends four defects at the ports (a lowered batch
-timeout, R and B errors in one cycle, AXI valids in reset, an APB access at
-power-up; `runs/rtl-port-defects.rst`). The project's own checks all pass on
-these databases, and `signoff/pending` is empty. The build ran stage by
-stage on a machine with `build/` empty, not as one `make signoff`, and the
-hand-off folder has not been made from it (see Open work).
+**Release 1.0 is commit a228971. Both levels pass sign-off, but one target
+is missed: the partition's port budgets do not hold in all four placements
+(7 of 32 worst cases, by up to 39.8 ps).** `make signoff` rebuilt both levels
+from a clean clone of that commit in 3 h 39 min and gave SIGNOFF PASS for
+`mub_part` (28 checks) and `mub_top` (29 checks); `signoff run --release`
+passes at both levels too. Every own check that `make signoff` ran passes,
+and `signoff/pending` is empty. Flat timing across both levels passes on
+every boundary path, so the assembled block meets timing; what fails is
+that no single set of partition budgets covers all four placements
+(`runs/release-1.0.rst`, `doc/budgets.rst`). Later commits change
+documents, own checks and records only; `make check-budgets` now fails on
+the release run, so `make signoff` exits non-zero until that is mended.
 
 ## Targets and results
 
-Partition figures come from its sign-off run on run part-defects, top figures
-from the sign-off run and the own checks on run top-defects
-(`runs/top-defects.rst`). The SRAM models are typical only, so every figure
-that rests on them is an estimate.
+Every figure comes from release 1.0 (`runs/release-1.0.rst`): the sign-off
+runs, the own checks and the hand-off of its `make signoff`. They equal
+those of runs part-defects and top-defects, which built the same commit
+stage by stage. The SRAM models are typical only, so every figure that rests
+on them is an estimate.
 
-| target | bar | partition (part-defects) | top (top-defects) | state |
+| target | bar | partition | top | state |
 |---|---|---|---|---|
 | setup at SS with OCV, clk 889 ps | >= 0 | +88.6 ps | +7.6 ps; flat across both levels +15.6 ps between internal pins | met |
 | hold at SS, TT, FF | >= 0 | +29.2, +15.4, +6.3 ps | +18.3, +12.0, +5.3 ps; flat +5.3 ps at FF | met |
 | port budgets (ingress 400, bus 355, AXI 445, APB 2,500 ps) | as the limits | met in sign-off | met in sign-off; port arrival at 492, 386, 325 ps passes | met |
+| one set of partition budgets for all four placements | outside delay within 20 to 400 ps in, -25 to 400 ps out | | 7 of 32 worst cases outside, worst -39.8 ps (NE `mem_rdata[121]` setup at SS) | **missed** |
 | throughput, pages cached | bench_updates_per_kcycle >= 990 | 1000 | same bench | met |
 | merge word read | 6 cycles | 6 | | met |
 | sort | under 2,048 cycles | 1,760 (sts_batch to first pg_req) | | met |
@@ -78,13 +83,13 @@ KLayout, Python 3 with pytest, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, model tests, bench with mutants, partition through placement, top synthesis, early sign-off of both levels, floorplan check |
+| `make test` | what CI runs: lock, model tests, bench with mutants, partition flush-timing check, partition through placement, top synthesis, early sign-off of both levels, floorplan check |
 | `make model` | both Murphi models (outside CI) |
 | `make sim` | the bench runs on the RTL |
 | `make place` | both levels through placement |
 | `make checks` | the project's own checks on the final databases |
 | `make -C flow views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make handoff` | hand-off folder `build/handoff`: both levels' databases, GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF per corner, SDC per mode, the flat timing report, the clock report and a manifest |
+| `make handoff` | hand-off folder `build/handoff`: both levels' databases, GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF per corner, SDC per mode, the flat timing report, the clock report, a manifest, then the partition budgets in the four placements (`make check-budgets`) |
 | `make signoff` | both levels to GDS from a clean checkout, the sign-off runs of both levels (the partition's beside the top's build), the scan shift simulations, the own checks, the hand-off and `build/stage_times.csv` (outside CI, hours) |
 
 The `signoff` command judges the sign-off checks. Where it does not measure a
@@ -95,14 +100,13 @@ scan shift simulation (`doc/scan.rst`).
 
 ## Open work
 
-- `make signoff` has not run as one command from a clean checkout, so
-  release 1.0 is not cut. Run top-defects built both levels stage by stage
-  from empty: 36 min for the partition and 193 min for the top in the flow
-  (`runs/stage_times.csv`), and about 30 min for each sign-off run.
-- `make handoff` has not run on these databases. The hand-off folder, the
-  flat timing and clock reports per path group and the partition's budgets
-  in its four placements (`doc/budgets.rst`) are still those of run
-  top-last, where the per-placement budgets were not held.
+- The partition's port budgets do not hold in all four placements. The
+  corridor registers that face a partition are clocked 463 to 518 ps at SS,
+  while the partitions' means are 487 to 509 ps, so some outside delays fall
+  outside the 20 to 400 ps and -25 to 400 ps budgets. Either the corridor
+  registers of each partition are clocked at that partition's mean, or the
+  budgets are derived from the four placements with margin and the partition
+  is closed to them. Both need a rebuild of both levels (`doc/budgets.rst`).
 - The finishing stage removes 32 V8 arrays that the grid generator put on a
   32 nm overlap between the east partitions' M8 straps and a channel M9
   strap. The grid script should keep those straps apart; that needs a new
@@ -111,5 +115,10 @@ scan shift simulation (`doc/scan.rst`).
   at FF: setup +7.6 ps, hold +5.3 ps at FF, and the worst data slew is
   319.4 ps against 320.
 - The top's mutant check leaves control mutant 95 alive (flush commands one
-  cycle early, which the interface allows); six other survivors are shown
-  unable to change an output (`runs/top-mutants.rst`).
+  cycle early). The own check `make check-part-flush` catches it at the
+  partition ports, but the sign-off bench may not look inside the design
+  (`runs/rtl-part-flush.rst`). Six other survivors are shown unable to change
+  an output (`runs/top-mutants.rst`).
+- From edge k to edge k+4 after `rst_n` falls, the AXI engine runs behind
+  the cleared valids. Nothing of it reaches the ports; this was found by
+  reading the RTL and is not tested.
