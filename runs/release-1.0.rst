@@ -134,7 +134,32 @@ data late (setup in) and takes output data late (hold out). Against a south
 partition an early one launches input data early (hold in). At FF the south partitions are 19 to 23 ps later
 than the corridor's mean of 327.9 ps. The requirements ask for one set of
 budgets that holds in all four placements, so this target is missed in
-release 1.0. ``make handoff`` did not judge this table at commit
+release 1.0.
+
+A probe copy of ``scripts/clock_groups.tcl``, not kept, grouped the corridor
+registers by the partition they face, on the release run's netlists and
+SPEF:
+
+=========  ==========================  ==========================  ===========
+partition  SS: partition mean,         FF: partition mean,         sinks
+           corridor mean (range)       corridor mean (range)
+=========  ==========================  ==========================  ===========
+NW         487.1, 498.5 (464.8-511.2)  325.9, 328.6 (314.4-337.0)  376
+NE         489.0, 504.0 (489.4-518.1)  325.4, 335.1 (317.6-354.7)  374
+SW         501.7, 490.5 (463.2-508.0)  346.7, 323.9 (314.8-331.1)  374
+SE         509.0, 495.8 (489.4-501.7)  350.7, 324.1 (317.6-336.9)  376
+=========  ==========================  ==========================  ===========
+
+The south partitions are clocked 11 to 27 ps after their corridors and the
+north ones 3 to 15 ps before, and within one corridor the arrivals still
+spread by up to 46 ps. Budgets widened just enough to cover the seven cases
+(-40 ps for output hold, for example) would hold on the partition as built
+by as little as 0.6 ps (NE ``pg_seg[2]`` at FF, 13.8 ps of slack at -26.8
+ps), so the tree has to change: each
+partition's corridor registers on a branch balanced to that partition's
+clock pin, and the south partitions' pins fed about 20 ps earlier.
+
+``make handoff`` did not judge this table at commit
 ``a228971``, so ``make signoff`` exited 0. It now ends with ``make
 check-budgets`` (``scripts/budget_check.py``), which fails on this summary
 with the 7 misses, so ``make signoff`` at later commits exits non-zero until
