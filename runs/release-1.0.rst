@@ -3,13 +3,14 @@ Release 1.0
 
 Release 1.0 is commit ``a228971``, built by one ``make signoff`` on a clean
 clone of that commit with ``build/`` an empty folder of its own, on this
-machine's 15 cores with nothing else of the flow running. The command ran
+machine's 15 cores. Bench runs of the own checks, the partition's
+``--release`` run and a CI run shared the machine at times. The command ran
 from 16:58 to 20:38 UTC (3 h 39 min) and exited 0. It rebuilt both levels
 from their RTL to GDS, the ECO stages included, then ran the sign-off runs of
 both levels, the scan shift simulations, the own checks, the hand-off views
-and ``make handoff``. Later commits (``2a5e161`` and on) change documents, an
-own check and records; none of them changes the RTL, the flow or the
-constraints.
+and ``make handoff``. Later commits (``2a5e161`` and on) change documents,
+own checks, the CI list and records. None of them changes the RTL, the flow
+or the constraints.
 
 Both levels pass sign-off, but one target of the requirements is not met:
 the partition's port budgets do not hold in all four placements (below).
@@ -21,7 +22,10 @@ Verdicts
 
    SIGNOFF PASS mub_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mub_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-   SCAN SHIFT PASS   (mub_part: 2 chains of 2,600; mub_top: 8 chains of 3,466 or 3,467 and the pclk chain of 84)
+
+The scan shift simulations printed SCAN SHIFT PASS for both levels: 2
+partition chains of 2,600 flops, and 8 top chains of 3,466 or 3,467 with the
+pclk chain of 84.
 
 ``lock`` is not applicable in the clone, which has no copy of the locked
 limits beside it; ``signoff lock`` passed in the working checkout at the same
@@ -48,31 +52,32 @@ min) and the top's on 4 threads beside the hand-off (57 min)::
 Wall time
 ---------
 
-====================================  =========  ==============================
-step                                  wall time  notes
-====================================  =========  ==============================
-mub_part, RTL to GDS                  24.9 min   21 steps; route 13.6 min
-mub_part views (one corner a session) 0.6 min
-mub_part sign-off and scan shift      17 min     4 threads, beside the top
-mub_top, RTL to GDS                   130.3 min  25 steps, below
-mub_top sign-off                      29.6 min   8 threads
-scan shift, own checks                14 min
-mub_top views, hand-off               20 min     flat reports in 6 sessions,
-                                                 clock reports in 2
-whole ``make signoff``                219 min
-====================================  =========  ==============================
+=======================================  =========  ===========================
+step                                     wall time  notes
+=======================================  =========  ===========================
+mub_part, RTL to GDS                     24.9 min   21 steps; route 13.6 min
+mub_part views, one corner a session     0.6 min
+mub_part sign-off and scan shift         17 min     4 threads, beside the top
+mub_top, RTL to GDS                      130.3 min  25 steps, below
+mub_top sign-off                         29.6 min   8 threads
+scan shift, own checks                   14 min
+mub_top views, hand-off                  20 min     flat reports in 6
+                                                    sessions, clock reports
+                                                    in 2
+whole ``make signoff``                   219 min
+=======================================  =========  ===========================
 
-=============================  =========  =======
-mub_top step                   wall (min) threads
-=============================  =========  =======
-placement (3_3 to 3_5)         7.0        8
-clock tree (4_1_cts)           3.8        8
-global route (5_1_grt)         29.2       8
-detailed route (5_2_route)     31.5       12
-ECO round repair, route, skew  5.4, 20.6, 1.5  8, 12, 8
-last repair and route          3.8, 19.9  8, 12
-finishing and report           4.9        8
-=============================  =========  =======
+==============================  ================  ==========
+mub_top step                    wall time (min)   threads
+==============================  ================  ==========
+placement (3_3 to 3_5)          7.0               8
+clock tree (4_1_cts)            3.8               8
+global route (5_1_grt)          29.2              8
+detailed route (5_2_route)      31.5              12
+ECO round: repair, route, skew  5.4, 20.6, 1.5    8, 12, 8
+last repair and route           3.8, 19.9         8, 12
+finishing and report            4.9               8
+==============================  ================  ==========
 
 Each step is in ``runs/stage_times.csv`` as run ``make-signoff``. Global
 route took 29 minutes here against 51.5 in top-defects, and detailed route
@@ -131,8 +136,8 @@ flops are clocked at a mean of 487.1 (NW), 489.0 (NE), 501.7 (SW) and 509.0
 ps (SE), while the corridor registers that face them spread from 463.2 to
 518.1 ps. Against a north partition a late corridor register launches input
 data late (setup in) and takes output data late (hold out). Against a south
-partition an early one launches input data early (hold in). At FF the south partitions are 19 to 23 ps later
-than the corridor's mean of 327.9 ps. The requirements ask for one set of
+partition an early one launches input data early (hold in). At FF the
+south partitions are 19 to 23 ps later than the corridor's mean of 327.9 ps. The requirements ask for one set of
 budgets that holds in all four placements, so this target is missed in
 release 1.0.
 
