@@ -64,8 +64,10 @@ the same abstract mirrored about x (MX), and their corridor registers mirror
 with them, so the order of the pins along the edge and the wire to the
 corridor register are the same in all four placements. The top's clock trunk
 feeds each partition's clock pin early by the partition's own insertion, so
-partition registers and corridor registers see the same clock arrival
-everywhere. The outside of every partition port is then one short hop of at
+that partition registers and corridor registers see the same clock arrival
+everywhere. On release 1.0 the means still differ by 3 to 27 ps, which is
+why the budgets are missed there (`Budgets in the four placements`_). The
+outside of every partition port is then one short hop of at
 most about 20 um (the corridor height), whatever the placement.
 
 A port path crosses one clock period of 889 ps. After 27 ps of setup
