@@ -344,12 +344,21 @@ Bad inputs
 and requires it to fail for the stated reason. The databases are made at
 run time from the cases' generators, never committed.
 
-=========================================  ===================  =======================================
+The two ``axi_rready`` cases are bad inputs of a check inside the bench
+rather than of an own check: the AXI memory model of the bench refuses
+``m_axi_rready`` outside the window that the interface specification gives
+it (AXI4 master: high from the fetch's AR until its 256th beat). Since that
+check runs in the sign-off bench, ``scripts/bench_case.py`` builds the bench
+on a patched copy of the RTL and runs ``+test=workload`` on it.
+
+=========================================  ===================  =================================================
 case                                       check                must report
-=========================================  ===================  =======================================
+=========================================  ===================  =================================================
 ``reset_x_rready_no_reset.patch``          reset simulation     ``m_axi_rready is x``
 ``apb_powerup_request_preset_only.patch``  power-up simulation  ``performed an access``
 ``part_flush_command_sent.patch``          partition flush      ``edges after the last pg_rel``
+``axi_rready_accept_inverted.patch``       bench, AXI memory    ``m_axi_rready is 1 with no read burst``
+``axi_rready_last_beat_early.patch``       bench, AXI memory    ``m_axi_rready is 0 while the read burst``
 ``cell_mix_slvt_swap.py``                  cell mix             SLVT share (100%)
 ``floorplan_wide_channel.py``              floorplan figures    north and south channels (15.0 um)
 ``floorplan_extra_async_flop.py``          floorplan check      flops outside the chains (one too many)
@@ -357,7 +366,7 @@ case                                       check                must report
 ``flat_setup_uncertainty.sdc``             flat timing          setup slack
 ``clock_late_source.sdc``                  clock groups         clk insertion (700 ps later)
 ``NEIGHBOUR_ARRIVAL=300``                  port arrival, top    ``port_arrival_check: FAIL``
-=========================================  ===================  =======================================
+=========================================  ===================  =================================================
 
 Results so far
 ~~~~~~~~~~~~~~

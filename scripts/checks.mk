@@ -129,6 +129,10 @@ check-own-cases:
 	  --out $(CHECKS_OUT)/cases/apb_powerup --patch $(CHECKS_ROOT)/tests/cases/apb_powerup_request_preset_only.patch,performed an access,apb_powerup_request_preset_only)
 	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/part_flush_check.py --out $(CHECKS_OUT)/cases/part_flush \
 	  --patch $(CHECKS_ROOT)/tests/cases/part_flush_command_sent.patch,edges after the last pg_rel,part_flush_command_sent)
+	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/bench_case.py --out $(CHECKS_OUT)/cases/axi_rready --run +test=workload \
+	  --patch $(CHECKS_ROOT)/tests/cases/axi_rready_accept_inverted.patch,m_axi_rready is 1 with no read burst,axi_rready_accept_inverted)
+	@$(call expect_fail,python3 $(CHECKS_ROOT)/scripts/bench_case.py --out $(CHECKS_OUT)/cases/axi_rready_early --run +test=workload \
+	  --patch $(CHECKS_ROOT)/tests/cases/axi_rready_last_beat_early.patch,m_axi_rready is 0 while the read burst,axi_rready_last_beat_early)
 	@openroad -python -no_splash -exit $(CHECKS_ROOT)/tests/cases/cell_mix_slvt_swap.py \
 	  $(CASE_PART_ODB) $(CHECKS_OUT)/cases/cell_mix_slvt.odb > /dev/null
 	@$(call expect_fail,openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/cell_mix.py \

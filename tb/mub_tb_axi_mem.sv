@@ -197,6 +197,10 @@ module mub_tb_axi_mem (
   logic joint_now;
   logic joint_ready;
 
+  // rready is judged only from the fifth edge after rst_n was last sampled
+  // low, since the master clears it after edge k + 4 of a reset
+  int rready_quiet = 5;
+
   assign joint_armed = joint_beat >= 0 && !joint_given;
 
   always @(posedge clk) begin
@@ -205,6 +209,7 @@ module mub_tb_axi_mem (
     cycle++;
 
     if (!rst_n) begin
+      rready_quiet = 5;
       awready <= 0;
       wready <= 0;
       bvalid <= 0;
@@ -230,6 +235,16 @@ module mub_tb_axi_mem (
       r_error_cycle = -1;
       b_error_cycle = -1;
     end else begin
+
+      // Read ready: high from the fetch's AR until its 256th beat is taken,
+      // low while no fetch is open or presented. While an AR waits for its
+      // handshake with no burst open, either value is allowed.
+      if (rready_quiet > 0)
+        rready_quiet--;
+      else if (read_open && !rready)
+        fail($sformatf("m_axi_rready is 0 while the read burst has beat %0d of 256 outstanding", r_beat + 1));
+      else if (!read_open && !arvalid && rready)
+        fail("m_axi_rready is 1 with no read burst open or presented");
 
       // Stability of stalled requests
       if (aw_stalled && !(awvalid && {awid, awaddr, awlen, awsize, awburst, 1'b0} == aw_held))
