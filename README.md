@@ -119,6 +119,10 @@ scan shift simulation (`doc/scan.rst`).
   partition ports, but the sign-off bench may not look inside the design
   (`runs/rtl-part-flush.rst`). Six other survivors are shown unable to change
   an output (`runs/top-mutants.rst`).
+- The bench judges `m_axi_rready` against its window in the interface
+  specification (`runs/rtl-axi-rready.rst`), but not `m_axi_bready`, whose
+  window (from the write-back's AW until its B response) is checked only in
+  reset.
 - From edge k to edge k+4 after `rst_n` falls, the AXI engine runs behind
   the cleared valids. Nothing of it reaches the ports; this was found by
   reading the RTL and is not tested.
