@@ -22,8 +22,10 @@ and `signoff/pending` is empty. Flat timing across both levels passes on
 every boundary path, so the assembled block meets timing; what fails is
 that no single set of partition budgets covers all four placements
 (`runs/release-1.0.rst`, `doc/budgets.rst`). Later commits change
-documents, own checks and records only; `make check-budgets` now fails on
-the release run, so `make signoff` exits non-zero until that is mended.
+documents, own checks, records and the bench's AXI memory model (a check
+of `m_axi_rready`, `runs/rtl-axi-rready.rst`), not the RTL or the flow.
+`make check-budgets` now fails on the release run, so `make signoff` exits
+non-zero until that is mended.
 
 ## Targets and results
 
