@@ -91,3 +91,6 @@ which builds the bench on a patched copy of ``rtl/`` (640 s each) and runs
 ``+test=workload``. Both were run here and refused as they must be. The
 script was not run on an unpatched copy; the bench's pass on the RTL above
 comes from ``make -C tb all``.
+
+CI (``.ci/run`` on a clean clone of commit b6a2fa8, empty HOME) passed in
+1,626 s; it includes ``make bench`` with the new check.
