@@ -347,7 +347,8 @@ run time from the cases' generators, never committed.
 The two ``axi_rready`` cases are bad inputs of a check inside the bench
 rather than of an own check: the AXI memory model of the bench refuses
 ``m_axi_rready`` outside the window that the interface specification gives
-it (AXI4 master: high from the fetch's AR until its 256th beat). Since that
+it (AXI4 master). While an AR waits with no burst open it accepts either
+value, so it does not judge the window's first cycles. Since that
 check runs in the sign-off bench, ``scripts/bench_case.py`` builds the bench
 on a patched copy of the RTL and runs ``+test=workload`` on it.
 

@@ -135,13 +135,15 @@ AXI4 master
 ~~~~~~~~~~~
 
 Each page moves as one INCR burst of 256 beats of 16 bytes. ``m_axi_awid``
-and ``m_axi_arid`` carry the bank index. ``m_axi_rready`` is high from the
-fetch's AR until its 256th beat and ``m_axi_bready`` from the write-back's AW
-until its B response. With ``m_axi_wready`` held high and no fetch streaming
-in, a write-back sends 256 beats in 256 cycles. Fetch beats take the engine's
-bank port first. The next fetch's AR is presented only after the previous
-fetch's 256th R beat has been taken. MAP_BASE is sampled when the burst is set
-up. At most one read
+and ``m_axi_arid`` carry the bank index. ``m_axi_rready`` rises with the
+fetch's ``m_axi_arvalid`` and stays high until its 256th beat is taken, and
+``m_axi_bready`` rises with the write-back's ``m_axi_awvalid`` and stays high
+until its B response is taken. Outside these windows both are 0, apart from
+the reset sequence (see Resets). With ``m_axi_wready`` held high and no
+fetch streaming in, a write-back sends 256 beats in 256 cycles. Fetch beats
+take the engine's bank port first. The next fetch's AR is presented only
+after the previous fetch's 256th R beat has been taken. MAP_BASE is sampled
+when the burst is set up. At most one read
 burst (a fetch) and one write burst (a write-back) are open at a time. The
 master keeps AXI's handshake rules: a valid stays high with its payload
 unchanged until taken. ``m_axi_wvalid`` may rise before or after the AW

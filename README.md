@@ -122,8 +122,8 @@ scan shift simulation (`doc/scan.rst`).
   (`runs/rtl-part-flush.rst`). Six other survivors are shown unable to change
   an output (`runs/top-mutants.rst`).
 - The bench judges `m_axi_rready` against its window in the interface
-  specification (`runs/rtl-axi-rready.rst`), but not `m_axi_bready`, whose
-  window (from the write-back's AW until its B response) is checked only in
+  specification (`runs/rtl-axi-rready.rst`) except while an AR waits, when it
+  accepts either value. It does not judge `m_axi_bready`'s window outside
   reset.
 - From edge k to edge k+4 after `rst_n` falls, the AXI engine runs behind
   the cleared valids. Nothing of it reaches the ports; this was found by
